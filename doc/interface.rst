@@ -1,0 +1,415 @@
+OSUNA-PME interface
+===================
+
+OSUNA-PME copies 4 KB pages between the two memory tiers of the expander while the host keeps writing them.
+Software queues page descriptors over AXI4-Lite. The engine snoops the two host write-request channels,
+copies the page over its AXI4 master with pre-copy rounds, holds host writes to the page for the last copy,
+sends one remap update and releases the writes. This page gives what is seen at the ports and registers,
+fully enough to build a testbench from. The plan (doc/plan.rst) gives the inside.
+
+All ports are on ``clk`` except the AXI4-Lite slave and ``irq``, which are on ``lite_clk``. ``lite_clk`` is
+``clk`` divided by two outside the block, with both rising edges aligned at the pins. A "cycle" below is a
+``clk`` cycle unless it says otherwise. Every valid/ready pair follows the AXI rule: a transfer happens on a
+rising edge where both are high, and a source that raises valid keeps it and its payload stable until the
+transfer.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Bits
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.1 GHz
+   * - ``lite_clk``
+     - in
+     - 1
+     - AXI4-Lite clock, ``clk`` / 2, edge-aligned
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous at the pin; also the reset of the AXI4 link
+   * - ``lite_rst_n``
+     - in
+     - 1
+     - AXI4-Lite reset, active low, asynchronous at the pin; also the reset of the AXI4-Lite link
+   * - ``snoop0_valid``, ``snoop0_ready``, ``snoop0_req``
+     - in, out, in
+     - 1, 1, 64
+     - host write-request channel 0
+   * - ``snoop1_valid``, ``snoop1_ready``, ``snoop1_req``
+     - in, out, in
+     - 1, 1, 64
+     - host write-request channel 1
+   * - ``remap_valid``, ``remap_ready``, ``remap_data``
+     - out, in, out
+     - 1, 1, 64
+     - remap update to the translation block
+   * - ``s_axil_*``
+     - 
+     - 
+     - AXI4-Lite slave, 12-bit address, 32-bit data, with AWPROT and ARPROT (ignored)
+   * - ``irq``
+     - out
+     - 1
+     - interrupt, level, high while an enabled cause is pending
+   * - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``
+     - 
+     - 
+     - AXI4 master write channels: 14-bit ID, 48-bit address, 256-bit data, WUSER poison
+   * - ``m_axi_ar*``, ``m_axi_r*``
+     - 
+     - 
+     - AXI4 master read channels: 14-bit ID, 48-bit address, 256-bit data, RUSER poison
+   * - ``ft_in``, ``ft_out``
+     - in, out
+     - 544, 544
+     - read-return feedthrough from the memory controller to the CXL layer
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable and test mode; both low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains; chain 15 holds the ``lite_clk`` domain alone
+
+Every output comes straight from a flip-flop. The feedthrough is the only path from an input port to an
+output port.
+
+Snoop ports
+-----------
+
+A snoop request is the host's write-request word. The engine reads only the page and the line from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``snoopN_req``
+     - Meaning
+   * - 39:12
+     - host page tag (host address bits 39:12)
+   * - 11:6
+     - line within the page
+   * - 63:40, 5:0
+     - not used
+
+A page is live from the cycle after its descriptor is assigned to a slot until the cycle after its remap
+handshake, or until its abort is taken. A write accepted in cycle *c* is marked dirty when its
+page is live in cycle *c* + 1. The mark reaches the bitmap four cycles after acceptance, inside the limit
+of five. Both ports mark independently, so two writes to one line on the two ports in one cycle both
+count, and their order is free.
+
+Outside a hold, and once out of reset, ``snoopN_ready`` is high in every cycle, so each port takes one
+write a cycle.
+
+Hold
+~~~~
+
+While a page is held, both ports switch to checked acceptance:
+
+1. ``snoopN_ready`` is low in the first cycle that a request is presented.
+2. The request at the pins is compared with the held page in that cycle.
+3. If it is not the held page, ``snoopN_ready`` is high in the next cycle and the write is taken. Ready is
+   then low again in the cycle after, for the next request.
+4. If it is the held page, ``snoopN_ready`` stays low until the hold is released.
+
+Writes to other pages therefore pass at one every two cycles on each port for the length of the hold,
+and a write to another page is never refused beyond its one checked cycle. A write to the held page
+that was accepted before the first cycle of the hold is marked as usual and copied by the final copy.
+
+The hold ends in the cycle after the remap handshake (``remap_valid`` and ``remap_ready`` high on one
+edge). A held write is accepted at the earliest in that cycle, and is then not marked, since the page is no
+longer live. The translation block has the new mapping by then, so the write goes to the destination.
+On an abort the hold ends at once, with no remap.
+
+Only one page is held at a time.
+
+Remap port
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``remap_data``
+     - Meaning
+   * - 63:36
+     - host page tag
+   * - 35:0
+     - destination frame
+
+``remap_valid`` rises once for each page that finishes without error, after every line of the final copy
+has had its write response. It stays high, with the data stable, until ``remap_ready``. While the
+translation block holds ``remap_ready`` low, the page stays held and its slot stays busy. The engine goes
+on copying other pages' rounds, but no other page can be held until the remap is taken.
+
+AXI4 master
+-----------
+
+Each line is one read and one write, each an INCR burst of two 32-byte beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``ARID``, ``AWID``
+     - {slot[5:0], buffer entry[7:0]}
+   * - ``ARADDR``
+     - {source frame, line[5:0], 6'b0}
+   * - ``AWADDR``
+     - {destination frame, line[5:0], 6'b0}
+   * - ``ARLEN``, ``AWLEN``
+     - 1 (two beats)
+   * - ``ARSIZE``, ``AWSIZE``
+     - 5 (32 bytes)
+   * - ``ARBURST``, ``AWBURST``
+     - 1 (INCR)
+   * - ``ARCACHE``, ``AWCACHE``
+     - 4'b0011 (normal, bufferable)
+   * - ``ARPROT``, ``AWPROT``
+     - 3'b000
+   * - ``WSTRB``
+     - all ones
+   * - ``WLAST``
+     - high on the second beat
+
+Beat 0 carries bytes 0 to 31 of the line and beat 1 bytes 32 to 63. ``WUSER`` of each write beat equals
+``RUSER`` of the read beat that brought its data, so CXL poison is carried line by line and beat by beat.
+
+Order and rate:
+
+- The engine issues at most one read address every four cycles and one write address every four cycles,
+  so a sustained page copy runs at one line every four cycles.
+- Read responses may return in any order across IDs, and the beats of different IDs may interleave.
+  Beats of one ID come in order, as AXI4 requires. ``RREADY`` comes from a flip-flop and may drop while
+  the copy buffer's holding registers are full.
+- Write data never goes ahead of its address: the beats of a line are sent after its AW handshake, in
+  AW order.
+- ``BREADY`` is high outside reset. Write responses may return in any order.
+- Up to 256 lines are in flight at once, one for each buffer entry.
+- Between two rounds of one page, all of the first round's reads and writes have completed, so two
+  copies of one line are never in flight together.
+
+Errors
+~~~~~~
+
+``RRESP`` or ``BRESP`` of SLVERR (2'b10) or DECERR (2'b11) aborts the page whose slot is in the ID.
+EXOKAY counts as OKAY. On the first error of a page:
+
+- its hold, if it is the held page, ends within eight cycles of the response handshake, and no remap is
+  sent for it,
+- no further line of the page is issued,
+- its completion record shows the abort and the response code. The record is written once the slot has
+  nothing in flight and one more settle interval has passed, so COMPLETE may read 0 for a while after the
+  error,
+- the page stops being live, but its slot stays allocated until every read and write of it has returned.
+  Reads that return for an aborted page free their buffer entries without a write. Its later errors are
+  ignored.
+
+A new descriptor can then take the slot, and none of the old page's responses reach it.
+
+AXI4-Lite registers
+-------------------
+
+The slave takes one transfer at a time. A write is taken when AWVALID and WVALID are both high:
+AWREADY and WREADY rise together for one ``lite_clk`` cycle. A read is taken with ARREADY for one
+cycle. If a write and a read are presented in the same cycle, the write goes first. The response comes
+back a few ``lite_clk`` cycles later, and the next transfer is taken after the response handshake.
+Byte strobes are honoured on read-write registers. An address that is not in the table answers
+DECERR, and reads 0. A write to a read-only register is ignored and answers OKAY. Addresses are byte
+addresses and bits 1:0 are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x504D_0001
+     - block identifier and version
+   * - 0x004
+     - CONFIG
+     - RO
+     - SLOTS
+     - [7:0] number of slots, [15:8] queue depth (128)
+   * - 0x008
+     - CTRL
+     - RW
+     - 0
+     - [0] enable: descriptors are assigned to slots only while set
+   * - 0x00C
+     - SETTLE
+     - RW
+     - 64
+     - [15:0] settle interval in cycles; values under 8 act as 8
+   * - 0x010
+     - THRESHOLD
+     - RW
+     - 4
+     - [6:0] a round that leaves fewer dirty lines than this ends the pre-copy
+   * - 0x014
+     - ROUND_LIMIT
+     - RW
+     - 4
+     - [3:0] most re-copy rounds after the first pass
+   * - 0x020
+     - DESC_TAG
+     - RW
+     - 0
+     - [27:0] host page tag of the next descriptor
+   * - 0x024
+     - DESC_SRC_LO
+     - RW
+     - 0
+     - [31:0] source frame bits 31:0
+   * - 0x028
+     - DESC_SRC_HI
+     - RW
+     - 0
+     - [3:0] source frame bits 35:32
+   * - 0x02C
+     - DESC_DST_LO
+     - RW
+     - 0
+     - [31:0] destination frame bits 31:0
+   * - 0x030
+     - DESC_DST_HI
+     - RW
+     - 0
+     - [3:0] destination frame bits 35:32
+   * - 0x034
+     - DESC_PUSH
+     - WO
+     - 
+     - any write queues the descriptor held in 0x020 to 0x030
+   * - 0x040
+     - QUEUE_STATUS
+     - RO
+     - 0x0002_0000
+     - [7:0] descriptors queued (0 to 128), [16] full, [17] empty, [31:24] slots in use
+   * - 0x044
+     - COMPLETE
+     - RO, read pops
+     - 0
+     - [31] valid, [30] aborted, [29:28] response code of the abort, [27:0] host page tag
+   * - 0x048
+     - PAGES_DONE
+     - RO
+     - 0
+     - pages remapped since reset, wraps
+   * - 0x04C
+     - PAGES_ABORTED
+     - RO
+     - 0
+     - pages aborted since reset, wraps
+   * - 0x050
+     - IRQ_STATUS
+     - RO, W1C
+     - 0
+     - [0] completion record pending (reads as COMPLETE[31]), [1] a push was refused (write 1 to clear)
+   * - 0x054
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [1:0] enables for IRQ_STATUS[1:0]
+
+``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, registered on ``lite_clk``.
+
+Descriptors and slots
+~~~~~~~~~~~~~~~~~~~~~
+
+A write to DESC_PUSH copies the descriptor registers into the queue tail. If the queue already holds 128
+descriptors, the write answers SLVERR, nothing is queued and IRQ_STATUS[1] is set. Pushes are taken in
+order, each exactly once.
+
+While CTRL[0] is set, the queue head is assigned to the lowest free slot. Descriptors are assigned in push
+order. The page then goes live. Its first pass starts at least SETTLE cycles later, so that host writes accepted
+before the page went live have committed in the fabric before their lines are read. Clearing CTRL[0]
+stops new assignments and lets pages already in slots finish.
+
+Software must not queue a page that is already queued or live. The engine does not check this, and the
+outcome of two slots on one page is undefined.
+
+Completion records
+~~~~~~~~~~~~~~~~~~
+
+Each page ends with one record in a completion FIFO of 8 records: after its remap handshake, or after its
+abort. A read of COMPLETE returns the oldest record and removes it. It reads 0 when the FIFO is empty.
+When the FIFO is full, a finished page keeps its slot until there is room, and other pages go on. A record
+whose read response is lost to an AXI4-Lite reset is lost.
+
+Pre-copy
+--------
+
+Each page goes through the following, with up to SLOTS pages in slots at once:
+
+1. Round 0, the first pass, copies all 64 lines.
+2. After each round, the page waits until every read and write of the round has completed and SETTLE cycles
+   have passed since the round's last line was handed to the copy engine. The lines written by the host during the round are
+   then counted.
+3. If the count is under THRESHOLD, or ROUND_LIMIT re-copy rounds have run, the page goes to the final copy.
+   Otherwise the next round copies just those lines.
+4. Final copy: the page is held, SETTLE cycles pass, the lines written since the last round began are
+   copied, their writes complete, and the remap is sent. The hold ends in the cycle after the remap
+   handshake.
+
+The engine copies one page's round at a time: the held page's final copy first, then the page that has
+waited longest past its round barrier. With the engine free, a page's first pass takes 256 cycles.
+
+At the remap handshake, each line of the destination holds the data of the last host write to that line
+that was accepted before the hold began, or the source's data where there was none, with its poison.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and released through a synchronizer, so it acts two or
+three cycles of its own clock after the pin changes.
+
+Core reset alone (``rst_n`` low):
+
+- All migrations and the hold are abandoned. The queue, the slots and the completion FIFO are emptied, and
+  the core registers return to their reset values.
+- ``snoopN_ready`` and ``remap_valid`` are low. A remap that was offered and not taken is withdrawn.
+- The AXI4 master drives every VALID and READY low. ``rst_n`` is also the AXI4 link's reset, so the fabric
+  port must reset with it and drop every outstanding transaction. No response of a transaction from before
+  the reset may arrive after it.
+- The AXI4-Lite slave holds AWREADY, WREADY and ARREADY low. A transfer that it had already accepted is
+  answered with SLVERR (reads return 0).
+
+AXI4-Lite reset alone (``lite_rst_n`` low):
+
+- The slave ends the transfer in progress: BVALID, RVALID and the READY outputs go low, and the response is
+  not given. A register access that had reached the core still completes there.
+- ``irq`` is low.
+- The engine, the queue and the core registers keep running.
+
+In the first cycle after a reset ends, every port may present a transfer. The port takes it once its
+ready rises, which is within three cycles of its clock.
+
+Feedthrough
+-----------
+
+``ft_out[i]`` is ``ft_in[i]`` delayed by exactly two ``clk`` cycles, through two register stages with no
+reset. The pins are spread along the west edge (``ft_in``) and the east edge (``ft_out``) in bit order, with
+bit *i* at the same height on both edges, so that each wire runs straight across the block.
+
+Test modes
+----------
+
+In functional operation ``scan_en`` and ``test_mode`` are low. In scan shift ``scan_en`` is high, every
+SRAM's enables are held off and each clock gate passes the clock. ``test_mode`` high makes each internal
+reset follow its pin directly, past the synchronizer.

@@ -1,0 +1,541 @@
+OSUNA-PME plan
+==============
+
+OSUNA-PME is the page migration engine of a CXL tiered-memory expander. It moves 4 KB pages between the DDR5
+tier and the dense tier while the host goes on writing them, and hands the new mapping to the translation
+block when a page is done. We use pre-copy as in Live Migration of FPGA Applications, section 3.2.1. A first
+pass copies the whole page while it stays in use, re-copy rounds copy only the lines written in the meantime,
+and when few are left the page's writes are held for a short final copy and the remap.
+
+Written lines are found the way the write snooper and the dirty bit table of that work find written pages
+(sections 3.3.5 and 3.3.6). Two snoop ports watch the host write-request channels, and each accepted write to
+a page in flight marks its line in a double-buffered bitmap, one half for the round being collected and one
+for the round being copied. Our bitmap differs in three ways. It tracks the 64 lines of each page in flight
+rather than the pages of a whole memory. It has a pair of tables for each snoop port, so that marks never
+wait. A row is reset by a flag when its round starts instead of being cleared as it is read.
+
+The block is closed on ASAP7 at 1.1 GHz (0.909 ns at the slow corner) as one flat level of about 48,000
+placed cells and ten SRAM macros. It stays flat because one sign-off run of that size fits the machine, no
+unit repeats, and the 544-bit feedthrough would cross any partition anyway. What is seen at the ports and
+registers is specified in OSUNA-PME interface, and this document gives the inside, the floorplan and the
+clocking.
+
+Operation
+---------
+
+A page from descriptor to remap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. **Descriptor.** Software writes the host page tag (28 bits, host address bits 39:12) and the source and
+   destination frames (36 bits each), and pushes them into the descriptor queue, which holds 128.
+2. **Slot.** While CTRL[0] is set, the queue head goes to the lowest free slot. The slot table loads the
+   frames, the snoop match loads the tag, and the page is live from the next cycle. From then on every host
+   write to the page marks its line.
+3. **Settle.** The first pass waits SETTLE cycles (64 after reset, never fewer than 8). A write accepted just
+   before the page went live was not marked, so it must have committed in the fabric before we read its line.
+4. **First pass.** Round 0 copies all 64 lines, one every four cycles, which takes 256 cycles when the engine
+   is free. Marks of this round go to the rows of the slot's current parity.
+5. **Round barrier.** When the round's last read has been issued, the slot's parity flips and new marks go
+   to the other rows. The slot then waits until its read and write counters are zero and SETTLE cycles have
+   passed since the flip. Only then are the finished round's rows read from both ports, ORed and counted.
+6. **Decision.** If the count is under THRESHOLD, or ROUND_LIMIT re-copy rounds have run, the slot asks for
+   quiesce. Otherwise the next round copies just the counted lines and ends at a barrier of its own.
+7. **Quiesce.** The page is finished in the order hold, settle, drain, final copy, remap and release.
+
+The round barrier answers two faults found in the design review (R1). Take a round whose last read issues at
+cycle 1,008, and a host write to line 9 accepted at cycle 1,004. The write is marked at 1,008 in the
+finished round's rows, but the fabric commits it only at 1,046. Without the barrier the next round could read
+line 9 at about 1,016, copy the old data, and nothing would mark the line again. Besides, the two rounds'
+copies of line 9 travel under different AXI IDs and may complete in either order, so the stale one could
+land last. With the barrier the rows are read at 1,008 + SETTLE at the earliest, after the commit, and no
+line of the slot is in flight when the next round starts. This holds as long as SETTLE covers the fabric's
+longest delay from accepting a host write to committing it, and integration must program it so.
+
+Quiesce
+~~~~~~~
+
+Quiesce runs for one page at a time, the first to ask in the scheduler's order.
+
+1. **Hold.** Both snoop ports switch to checked acceptance (see `Scheduler and hold rate`_), and writes to
+   the held page wait at the port.
+2. **Settle.** SETTLE cycles pass, so that writes accepted before the hold have reached the bitmap and
+   committed in the fabric.
+3. **Drain.** The slot's read and write counters must reach zero. They are already zero after the round
+   barrier, so this step is short.
+4. **Final copy.** The rows of both parities from both ports are ORed, which gives every line written since
+   the last round began, and those lines are copied at the highest priority. We wait for their write
+   responses.
+5. **Remap.** The remap update (tag and destination frame) is offered and kept until the translation block
+   takes it.
+6. **Release.** In the cycle after the remap handshake the tag leaves the snoop match and the held writes are
+   accepted, so a released write is translated with the new mapping. A completion record is written and the
+   slot is freed.
+
+A hold therefore lasts about SETTLE, plus four cycles for each final line, plus one read and write latency of
+the fabric. With SETTLE at 64, three final lines and a fabric round trip of 150 cycles, that is about
+64 + 12 + 150 = 226 cycles, or 205 ns.
+
+Abort
+~~~~~
+
+An SLVERR or DECERR response aborts the page whose slot is in its ID. The page stops being live, its hold
+ends in the next cycle, no remap is sent, no further line of it is issued, and its completion record carries
+the response code. The slot stays allocated until its counters reach zero (design review R6). Reads of the
+aborted slot that still return free their buffer entries without a write, lines not yet written are dropped,
+and later errors of the slot are ignored. Only then can a new page take the slot, so none of the old page's
+responses can reach it.
+
+Units
+-----
+
+==========================  ===============  =============  =====================================================
+Unit                        Module           Instance       Contents
+==========================  ===============  =============  =====================================================
+Snoop match                 pme_snoop_match  u_snoop        two port registers, SLOTS page tags, one-cycle
+                                                            compare of both ports against every tag, checked
+                                                            acceptance during a hold
+Bitmap control and scanner  pme_bitmap       u_bitmap       four bitmap macros (u_bitmap_p0_r0, u_bitmap_p0_r1,
+                                                            u_bitmap_p1_r0, u_bitmap_p1_r1, by port and parity),
+                                                            256 fresh flags, row reads, dirty count, next dirty
+                                                            line
+Slot table and scheduler    pme_slots        u_slots        frames, round, parity and state of each slot, settle
+                                                            timing, round barrier and decision, priority choice
+                                                            of the next round
+Copy engine                 pme_copy         u_copy         AXI4 master, copy buffer (u_buffer0 to u_buffer3),
+                                                            metadata macro (u_meta), entry allocation, read and
+                                                            write counters of each slot, poison
+Quiesce and remap           pme_quiesce      u_quiesce      hold, settle, drain and final-copy sequence, remap
+                                                            port
+Descriptor queue            pme_queue        u_queue        descriptor macro (u_ram), push from the register
+                                                            file, pop to a slot
+Register file               pme_regs         u_regs         registers, completion FIFO of 8 records, page
+                                                            counters and interrupt status, in the core domain
+AXI4-Lite slave             pme_lite_port    u_lite         AXI4-Lite slave, irq flop, lite phase flop and
+                                                            command toggle, in the lite domain
+Feedthrough                 pme_feedthrough  u_feedthrough  544 bits through two register stages, stage1_q and
+                                                            stage2_q
+==========================  ===============  =============  =====================================================
+
+SRAMs, clock gates and synchronizers sit behind wrappers (pme_copy_ram, pme_queue_ram, pme_meta_ram,
+pme_bitmap_ram, pme_clock_gate, pme_sync and pme_reset_sync). The macro inside every SRAM wrapper is named
+u_macro, so the layout scripts find each macro by its master name and a path ending in ``/u_macro``. Every
+unit is reset synchronously from a flop in pme_reset_sync, and data-path registers that need no reset have
+none.
+
+Memories
+--------
+
+================  =================  ===============================  =====  ============  =======================
+Memory            Macro              Instances                        Count  Size (um)     Area (um2)
+================  =================  ===============================  =====  ============  =======================
+Dirty bitmap      fakeregfile_64x64  u_bitmap/u_bitmap_pP_rR/u_macro  4      8.36 x 28.0   4 x 234.08 = 936.32
+Copy buffer       fakeram_256x128    u_copy/u_bufferK/u_macro         4      16.72 x 84.0  4 x 1,404.48 = 5,617.92
+Buffer metadata   fakeram7_256x32    u_copy/u_meta/u_macro            1      8.36 x 42.0   351.12
+Descriptor queue  fakeram_256x64     u_queue/u_ram/u_macro            1      16.72 x 42.0  702.24
+Total                                                                 10                   7,607.6
+================  =================  ===============================  =====  ============  =======================
+
+A bitmap row is a slot and a bit is a line, so each macro has 64 rows whatever SLOTS is. The write port is
+used by marks only and the read port by the scanner. Copy buffer macro k holds bits 128k+127 to 128k of each
+512-bit line, so the four together hold 256 lines (16 KB). The metadata macro keeps the slot, the line and a
+final-copy flag of each buffer entry. It is written when the read is issued and read when the write is
+issued. The descriptor macro holds 128 descriptors of two words, {source frame, tag} and {28'b0, destination
+frame}.
+
+All four macro types have typical-only views. Timing uses them with a 10% derate, so a clock-to-output of
+218 ps is taken as 240 ps, and every figure that rests on them is an estimate. The project writes its own
+simulation models from the LEF and Liberty pins, since the kit's register-file model has other ports. In
+shift mode every macro's enables are held off by scan_en.
+
+Size
+----
+
+The size is set mainly by SLOTS. A slot holds about 140 flops, which are the tag (28), the two frames (72),
+four fresh flags, and the round, parity, state, settle timing and counters (about 36). At the planned 64
+slots that is 64 x 140 = 8,960 of the roughly 13,000 flops. The tags (1,792) sit in the snoop match and the
+fresh flags (256) in the bitmap control, which leaves about 6,900 flops, or about 3,900 um2, for the slot
+table, the largest logic in the block. The other large group is the feedthrough with 2 x 544 = 1,088 flops.
+The number of pages in flight follows SLOTS, but copy throughput does not.
+
+The cell area of about 7,400 um2 used for the outline is an estimate. About 4,700 um2 of it is 13,000 scan
+flops at 0.36 um2 each (SDFHx1), and the rest is about 35,000 smaller cells.
+
+The cell count is taken at the first synthesis, which is always at full size, and SLOTS is then set to the
+value between 40 and 64 that comes nearest 48,000 placed cells. Each synthesis that decides SLOTS adds a row
+below.
+
+=====  =====  ============  ============  ==============================
+Stage  SLOTS  Flops         Placed cells  Basis
+=====  =====  ============  ============  ==============================
+Plan   64     about 13,000  about 48,000  estimate from 140 flops a slot
+=====  =====  ============  ============  ==============================
+
+Mark pipeline
+-------------
+
+A snooped write goes through four registered stages.
+
+=====  =======  ================================================================================================
+Cycle  Stage    Work
+=====  =======  ================================================================================================
+0      accept   The request is taken into the port register on the handshake.
+1      compare  Its page tag (request bits 39:12) is compared with all SLOTS tags, and the hit vector is
+                registered. This is the one-cycle match, a fan-out to 64 tags and a 28-bit compare-and-reduce.
+2      encode   The hit vector becomes a slot number. The slot's parity picks the macro and its fresh flag picks
+                the mask, and row, data and mask are registered.
+3      write    The masked write goes into the bitmap macro of this port and parity.
+=====  =======  ================================================================================================
+
+The mark is in the macro at the edge that ends cycle 3, four cycles after acceptance and one inside the
+five-cycle limit. Each port has its own pair of macros and takes at most one request a cycle, so a mark
+never waits for a write port.
+
+The first mark of a round to a row is written with a full mask, so the row becomes just that line. Later marks
+write one bit. The fresh flag of each slot, port and parity records that the row has been written in its
+current round. The flags of a slot are cleared when a page takes the slot, and the flag of a parity when the
+slot's parity flips to it. A row whose flag is clear reads as zero, so no row is ever cleared. For example,
+when slot 5 starts a round on parity 0, the first write on port 1, to line 9, writes row 5 of u_bitmap_p1_r0
+with 0x200 under a full mask and sets the flag. A later write to line 12 writes one bit, and the row reads
+0x1200. The encode stage updates the flag in the cycle that it builds the mask, so a second mark to the row in
+the next cycle already writes one bit.
+
+The scheduler reads a finished round's rows only after this pipeline has drained past the parity flip. A
+write encoded before the flip lands in the old rows and one encoded after it in the new rows, and either way
+it is marked once. The smallest SETTLE, 8 cycles, is twice the pipeline's length, so the barrier always
+covers it.
+
+Copy pipeline
+-------------
+
+A line is one AXI4 INCR burst of two 32-byte beats in each direction.
+
+1. **Issue.** The scheduler hands over a line command (slot, line and frames). The copy engine takes at most
+   one every four cycles, and only when a buffer entry is free. It allocates the entry, writes the metadata,
+   counts the read in the slot's read counter and sends AR with the 14-bit ID {slot, entry} and the address
+   {source frame, line, 6'b0}. Slot numbers are 6 bits wide whatever SLOTS is.
+2. **Read data.** The ID of each returning beat gives its entry and slot without a lookup. The beat is
+   written into its half of the entry as it arrives, beat 0 (RLAST low) into macros 0 and 1 and beat 1
+   (RLAST high) into macros 2 and 3, and its RUSER poison is kept with the entry.
+3. **Write.** When both beats are in, the entry waits for the write channel. At write issue the metadata
+   gives slot and line, which with the slot's destination frame form AWADDR. AW goes out first, and the two
+   W beats follow in AW order with WUSER equal to the RUSER of the beat that brought the data.
+4. **Response.** The B response frees the entry and counts down the slot's write counter.
+
+Beats are written one at a time because gathering a line first can deadlock the read channel (design review
+R2). If beat 0 of ID A sits in a gather register and the fabric then offers beat 0 of ID B, RREADY stays low,
+the fabric must hold B, and A's beat 1 can never come. Writing each beat into its own half lets any beat of
+any ID be taken. A holding register per macro pair takes a beat that meets a buffer read in the same cycle,
+and RREADY comes from a flop that is high only while both holding registers have room.
+
+In each four-cycle line slot the channels and macros are used as follows, so no resource is busy more than
+half the time and the holding registers have room to empty.
+
+=====================  ========================================  ===================
+Resource               Use per line                              Busy cycles of four
+=====================  ========================================  ===================
+AR, AW, B              one address or response each              1
+R, W                   two beats each                            2
+Buffer macros 0 and 1  write of beat 0, read of beat 0 for W     2
+Buffer macros 2 and 3  write of beat 1, read of beat 1 for W     2
+Metadata macro         write at read issue, read at write issue  2
+=====================  ========================================  ===================
+
+One line of 64 bytes every four cycles at 1.1 GHz is 17.6 GB/s each way, and a page of 64 lines takes
+64 x 4 = 256 cycles. An entry is held from read issue to write response. At one new line every four cycles
+the 256 entries last 256 x 4 = 1,024 cycles (931 ns) before the first one must be free again, so the rate
+holds while the fabric's read plus write latency stays under about a thousand cycles. Up to 256 lines are
+then in flight, and two copies of one line never are, because of the round barrier.
+
+Scheduler and hold rate
+-----------------------
+
+The engine serves one slot's round at a time, chosen by priority. The held slot's final copy comes first,
+then the slot that has waited longest past its round barrier or its first settle. Other slots fill the
+barrier and settle waits. A round-robin over the slots does not work (design review R3). With 64 slots each
+would get one line every 64 x 4 = 256 cycles, a first pass would take 64 x 256 = 16,384 cycles, a page
+written once every 256 cycles would never converge, and a final copy would hold writes for about 15 us.
+
+Only one page is held at a time (design review R4). Ready must come from a flop and a held write can only be
+refused before it is accepted, so during a hold both ports use checked acceptance. Ready is low in the cycle
+a request is first presented, the request (stable while not accepted) is compared at the pins with the held
+tag, and ready rises in the next cycle unless it hits. Writes to other pages then pass at one every two
+cycles on each port, and outside holds at one a cycle. If several pages were held at once, checked
+acceptance would never end, and a write to any held page would block its port for about a thousand cycles.
+
+Since holds are taken one at a time, pages finish at most one per hold. A page with r lines re-copied or
+finally copied keeps the engine busy for 4 x (64 + r) cycles, so the sustained rate of one line every four
+cycles needs holds no longer than that. With SETTLE at 64 and three re-copied and three final lines, a hold
+of about 80 cycles plus the fabric round trip must fit in 4 x 70 = 280 cycles, which leaves about 200
+cycles (180 ns) for the fabric's read plus write latency. At such a rate the ports spend most cycles in
+checked acceptance. With the 226-cycle hold of the quiesce example, that is 226 of every 280 cycles, and each
+port can take about 0.6 host writes a cycle on average. The workload run measures both figures.
+
+Clocks, resets and modes
+------------------------
+
+========  ==================  =======  ========================================================================
+Clock     Functional          Shift    Domain
+========  ==================  =======  ========================================================================
+clk       1.1 GHz (0.909 ns)  200 MHz  everything but the AXI4-Lite slave
+lite_clk  550 MHz (1.818 ns)  200 MHz  u_lite, with its reset synchronizer, irq flop and lite phase flop
+========  ==================  =======  ========================================================================
+
+lite_clk is clk divided by two outside the block, and both arrive edge-aligned at the pins. The two clocks
+are synchronous, so paths between them are timed normally and need no exception. The tightest edge pair
+gives each such path one core period, from a lite flop at 0 to a core flop at 0.909 ns, or from a core flop
+at 0.909 ns to a lite flop at 1.818 ns. The clock tree balances the lite_clk sinks with the clk sinks.
+
+The core learns the lite phase from a lite-domain flop that toggles every lite cycle (design review R7). It
+takes a lite command only in the core cycle after a lite edge, using a toggle handshake, and holds each
+response until the lite side has seen it. Without this, a one-lite-cycle push strobe would be seen on two
+core edges and queue the descriptor twice, and a one-core-cycle response could fall between lite edges and
+never raise RVALID.
+
+Every lite_clk port is driven and captured by lite_clk flops only, irq included (design review R9). An irq
+launched by a core flop at 0.909 ns would have to meet the 910 ps output delay before the lite edge at
+1.818 ns, which leaves about -1 ps before clock-to-output and uncertainty, and about -0.12 ns of slack at
+the slow corner.
+
+==========  =========================  =========================================================================
+Reset       Resets                     Effect when asserted alone
+==========  =========================  =========================================================================
+rst_n       the core and the AXI4      All migrations and the hold are abandoned, and the queue, slots and
+            link                       completion FIFO are emptied. Snoop ready and remap_valid are low, and an
+                                       offered remap is withdrawn. The AXI4 master drives every VALID and READY
+                                       low. The lite slave holds its ready signals low and answers a transfer
+                                       that it had already accepted with SLVERR.
+lite_rst_n  the lite slave and the     The AXI4-Lite transfer in progress ends without a response and irq is
+            AXI4-Lite link             low. The engine keeps running.
+==========  =========================  =========================================================================
+
+Both resets are active low, asserted asynchronously at the pin and released through two flops of their own
+clock in pme_reset_sync. Inside, they act synchronously two or three cycles after the pin, so that every flop
+can be a scan flop (no ASAP7 scan flop has an asynchronous reset). rst_n is also the reset of the AXI4 link
+and lite_rst_n that of the AXI4-Lite link, as AXI has one reset for each interface (design review R5).
+Otherwise a core reset in mid-burst would leave a write half sent and responses for IDs that are then
+reused, so stale data would land in a new page and a slot counter would wrap. No port accepts a transfer
+while the logic behind it is in reset.
+
+=====  =======  =========  =====================================================================================
+Mode   scan_en  test_mode  Behaviour
+=====  =======  =========  =====================================================================================
+func   0        0          clk at 1.1 GHz, lite_clk at 550 MHz
+shift  1        1          both clocks at 200 MHz, macro enables held off, clock gates pass the clock, internal
+                           resets follow their pins past the synchronizers
+=====  =======  =========  =====================================================================================
+
+Scan
+----
+
+Full scan uses 16 chains on scan_in[15:0] and scan_out[15:0]. Chains 0 to 14 hold the clk domain and chain 15
+the lite_clk domain alone, so no chain mixes clocks. With about 13,000 flops the core chains hold about 860
+each and chain 15 a little over a hundred, so a load at 200 MHz takes about 860 x 5 ns = 4.3 us (estimates
+until the first synthesis). The feedthrough stages are on the chains like any other flop.
+
+Clock gates are pme_clock_gate cells (ICGx2) with their test enable on scan_en, so gated flops shift. In
+shift every SRAM wrapper holds its macro's enables off with scan_en, so shifting neither writes nor reads a
+macro. A shift simulation passes a pattern through every chain.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.5 times as wide as tall at a starting utilization of 50%. About 7,400 um2 of
+cells (an estimate) and 7,607.6 um2 of macros make 15,008 um2, so the core needs about 30,015 um2. Its height
+is the square root of 30,015 / 1.5, or 141.5 um, and its width 212.2 um. We round to a core of 212 x 141 um
+(29,892 um2, 50.2%). The first synthesis gives the real cell area, and the outline is frozen at RTL freeze.
+
+Regions
+~~~~~~~
+
+Coordinates are in um from the south-west corner of the core.
+
+==============  ==============  ================  ==============================================================
+Region          x               y                 Contents
+==============  ==============  ================  ==============================================================
+West strip      0 to 12         0 to 141          feedthrough stage1_q
+East strip      200 to 212      0 to 141          feedthrough stage2_q
+Slot table      12 to 85        0 to 104          slot table and scheduler, with the AR and AW address registers
+                                                  next to their pins at the south edge. The region stops at y 97
+                                                  under the descriptor macro.
+South band      85 to 200       0 to 16           read capture, write staging, and the R and W port registers
+Metadata macro  about 87 to 95  18 to 60          u_copy/u_meta beside the copy buffer, pins toward the copy
+                                                  control
+Copy buffer     99 to 198       18 to 102         four macros in two mirrored pairs (MY, R0), each pair facing a
+                                                  14 um channel that holds the buffer's data and address logic
+North band      12 to 200       104 to 141        snoop match under the snoop pins with the four bitmap macros
+                                                  flush with the north edge in two mirrored pairs beside it,
+                                                  quiesce and remap under the remap pins, and the lite slave and
+                                                  register file to the west. The descriptor macro is flush with
+                                                  the north edge west of x 85 and reaches down to y 97 with its
+                                                  halo.
+==============  ==============  ================  ==============================================================
+
+The macros' pins are on their west edge in R0, so in each pair the west macro is mirrored (MY) and both face
+the channel. The copy buffer is 4 x 16.72 + 2 x 14 + 4 = 98.9 um wide, the last 4 um being the two halos
+between the pairs. Its east macro ends 14 um from the core edge at x 198, so the column starts at x 99.
+Vertically, the south band, a halo, the 84 um macros and another halo take 16 + 2 + 84 + 2 = 104 um. That
+leaves 37 um of north band, which holds the 28 um bitmap macros with their halo, while the 42 um descriptor
+macro fits only west of the copy buffer (design review R10). Every macro sits at least 14 um from the core
+edge or flush with it, with a halo of 2 um.
+
+The slot table gets the whole west side down to the south edge (design review R8). Its region of
+73 x 104 = 7,592 um2 holds about 3,900 um2 of cells, 51% at synthesis, which leaves room for growth in
+routing. Placed between the two bands, as first drawn, it would have come to 59% at synthesis and 64% to 73%
+after routing, with the south band at 24%.
+
+Pins
+~~~~
+
+==================  ========================================================================  ====
+Edge                Interfaces                                                                Pins
+==================  ========================================================================  ====
+North               snoop ports (132), remap (66), AXI4-Lite and irq (113), clocks, resets    349
+                    and scan (38)
+South, x 12 to 85   AXI4 AR, AW and B                                                         186
+South, x 99 to 198  AXI4 R and W                                                              568
+West                ft_in                                                                     544
+East                ft_out                                                                    544
+==================  ========================================================================  ====
+
+The busiest stretch is R and W, with 568 pins on about 99 um, or one pin every 3.6 M5 tracks. North pins keep
+clear of the macros that sit flush with the north edge.
+
+Feedthrough and tracks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The feedthrough pins are spread over the full height of the west and east edges in bit order, one every
+0.26 um, with ft_in[i] and ft_out[i] at the same height, so that each wire runs straight across. The pin order
+is a committed file written to match both neighbours. The wire from stage1_q to stage2_q crosses about 188 um
+in one cycle.
+
+The crossing uses M4 and M6, the horizontal layers above the cells' own M2. The ASAP7 technology LEF gives
+them pitches of 0.048 um and 0.064 um.
+
+=====  ==========  ==================================
+Layer  Pitch (um)  Tracks over the 141 um core height
+=====  ==========  ==================================
+M4     0.048       2,937
+M6     0.064       2,203
+Both               5,140
+=====  ==========  ==================================
+
+The 544 wires take 10.6% of these 5,140 tracks. Over a macro only M6 is free, because the macros
+block M1 to M4. There the wires come at 544 / 141 = 3.86 per um of height against 15.6 M6 tracks per um,
+which is 24.7%, or about a quarter. Over the copy buffer's 84 um that is 324 wires on 1,312 tracks, before the
+M6 power straps take their share. Signals stay on M1 to M7, and M8 and M9 carry power only.
+
+Clock tree
+~~~~~~~~~~
+
+The clocks enter at the north centre. The macros' clock pins are tapped about 50 ps ahead of the flops that
+drive them, which meets their 50 ps input hold without delay chains. Paths out of the macros gain the same
+50 ps and paths into them lose it.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, and M8 and M9 straps over the whole block with
+the supply pins on M9. Macros join the grid by M5 straps over their M4 supply pins. The static drop is held
+to 2.5% of the supply on each rail, which is 17.5 mV at the typical 0.7 V. The block is flat, so this share
+is all its own, and the expander top keeps its own share above our pins.
+
+=================  =====  ===============  ==========
+Macro              Count  Power each (mW)  Power (mW)
+=================  =====  ===============  ==========
+fakeram_256x128    4      4.0              16.0
+fakeram_256x64     1      2.5              2.5
+fakeregfile_64x64  4      1.5              6.0
+fakeram7_256x32    1      1.5              1.5
+Total              10                      26.0
+=================  =====  ===============  ==========
+
+These are the specification's figures for IR analysis, and together they draw 37 mA at 0.7 V. The copy
+buffer draws 16 mW over about 99 x 84 um and is the densest load. The cells' power comes from the workload
+run's activity. The drop near the macros is an estimate, since their views are typical-only.
+
+Timing budgets
+--------------
+
+The ports are timed against the specification's external delays. What is left inside is the period less the
+external delay, then less the 27 ps setup uncertainty. Dividing by 1.05 for the 5% OCV gives the budget for
+clock-to-output, logic, wire and setup on the path inside. Hold uses 8 ps of uncertainty.
+
+==============  ==========  ==========  ==========  ==========  ==========  ====================================
+Interface       Period      External    Inside      Less 27 ps  Less 5%     Path inside
+                (ps)        (ps)        (ps)                    OCV
+==============  ==========  ==========  ==========  ==========  ==========  ====================================
+Snoop ports     909         410         499         472         450         pins to the port register, and the
+                                                                            held-tag compare to the ready flop
+AXI4 master     909         455         454         427         407         pins to the port registers at the
+                                                                            south edge, output flops to pins
+Remap           909         320         589         562         535         remap_ready into the quiesce control
+AXI4-Lite, irq  1,818       910         908         881         839         pins to the lite slave's flops
+Feedthrough     909         500         409         382         364         ft_in to stage1_q, stage2_q to
+                                                                            ft_out
+==============  ==========  ==========  ==========  ==========  ==========  ====================================
+
+The snoop input during a hold is the tightest port path. It compares 28 bits at the pins with the held tag
+and feeds the ready flop in about 450 ps. Inside, a macro read leaves (909 - 27 - 240) / 1.05 = 611 ps to the
+next flop, or 659 ps with the early clock tap, so macro outputs are registered before any logic (estimates).
+SLVT cells are at most 25% of all cells, for the expander's idle leakage budget. LVT is unrestricted.
+
+Kit update
+----------
+
+After closure the kit update bans the smallest D and scan flops in every Vt (such as DFFHQNx1 and SDFHx1) and
+every full-adder and majority cell, and raises the capacitance of M1 to M7 by 12%. The ECO runs on the frozen
+database, with macros, pins and both feedthrough stages where they are, so the frozen layout keeps about 10%
+local whitespace and timing margin for it.
+
+The area this needs is small. SDFHx2 is 0.0146 um2 larger than SDFHx1, so 13,000 flops grow by about 190 um2,
+or 2.6% of the cell area. The full adders and majority cells of the counters and the dirty count become
+simpler gates, and the extra capacitance adds buffers on long wires. Each region keeps at least 10% of its
+area free so that these fit where they are needed. For timing, a path whose delay is half in its wires slows
+by about 6% with 12% more capacitance, so we keep about 10% of the period (91 ps) of setup slack on the
+long-wire paths, which are the snoop fan-out to the tags, the copy buffer to the south band and the
+feedthrough crossing.
+
+The frozen RTL and scripts stay as they are. The ECO is a script on the frozen database with its own sign-off
+configuration at the same limits and the raised capacitance, and its netlist must hold no banned instance and
+be equivalent to the frozen RTL.
+
+Protocol model
+--------------
+
+Pre-copy, hold, drain and remap ordering is the block's main job, so it is model-checked in Murphi before the
+slot, snoop and quiesce RTL is written. The models, what they check, what they leave out and the decisions
+they forced are given in OSUNA-PME protocol models. Each counterexample found there becomes a testbench test.
+
+Verification
+------------
+
+The self-checking top-level testbench and its reference model are written from this plan and OSUNA-PME
+interface by someone other than the RTL's author. It checks every destination line and its poison at each
+remap against the last host write accepted before the hold. The runs are:
+
+============  ================================================  ================================================
+Run           Drives                                            Checks
+============  ================================================  ================================================
+workload      a sustained queue of pages under host writes      cycles per line (at most 4.0), convergence of
+                                                                every page, first-pass cycles, hold length,
+                                                                snoop acceptance during holds, and the activity
+                                                                for power
+late_commit   a fabric that commits host writes up to SETTLE    the destination line by line at each remap
+              late and returns responses out of order, with
+              writes aimed at lines being re-copied
+interleave    read beats interleaved across IDs at full rate    progress under a watchdog, data and poison
+errors        SLVERR and DECERR in mid-page on reads and        abort records, no write of an aborted page's
+              writes, then a new descriptor into the same slot  data, the new page intact
+resets        each reset alone in mid-copy, mid-hold and        the reset behaviour above, and an access on each
+              mid-transfer                                      port in the first cycle after each reset ends
+lite_traffic  register traffic at the full AXI4-Lite rate       every push lands once and every response arrives
+backpressure  fabric ready low, remap_ready held low, a full    the hold stays, other pages go on, and writes to
+              completion FIFO                                   other pages pass at one every two cycles
+============  ================================================  ================================================
+
+Besides these, a shift simulation goes through every scan chain, and a short four-state simulation checks
+that no control output is unknown after reset. Sign-off is the ``signoff`` command with the block's
+configuration in signoff/, at every target on the frozen database and again on the ECO database.
