@@ -1,0 +1,23 @@
+// Simulation model of the fakeram7_256x32 macro, written from its LEF and Liberty pins
+module fakeram7_256x32 (
+  output reg  [31:0] rd_out,
+  input       [7:0]  addr_in,
+  input              we_in,
+  input       [31:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [31:0] mem [0:255];
+
+  // rd_out keeps its last value while ce_in is low
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
