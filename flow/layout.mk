@@ -1,0 +1,36 @@
+# Layout stages from floorplan to detailed placement, each reading the database of the stage before
+
+FLOW_DIR := flow
+LAYOUT_COMMON := $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/settings.tcl
+
+define layout_stage
+	@mkdir -p $(BUILD_DIR)
+	$(PNR) $(FLOW_DIR)/$(1).tcl > $(BUILD_DIR)/$(1).log 2>&1 || { tail -n 30 $(BUILD_DIR)/$(1).log; exit 1; }
+endef
+
+$(BUILD_DIR)/2_floorplan.odb: $(NETLIST) $(SDC_FUNC) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/ft_pin_order.txt $(LAYOUT_COMMON)
+	$(call layout_stage,floorplan)
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl
+	$(call layout_stage,pdn)
+
+$(BUILD_DIR)/3_1_scan_swap.odb: $(BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/scan_swap.tcl
+	$(call layout_stage,scan_swap)
+
+$(BUILD_DIR)/3_2_global_place.odb: $(BUILD_DIR)/3_1_scan_swap.odb $(SDC_FUNC) $(FLOW_DIR)/place.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,place)
+
+$(BUILD_DIR)/3_3_stitch.odb: $(BUILD_DIR)/3_2_global_place.odb $(FLOW_DIR)/stitch.tcl
+	$(call layout_stage,stitch)
+
+$(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.def $(BUILD_DIR)/4_place.v &: $(BUILD_DIR)/3_3_stitch.odb $(SDC_FUNC) \
+    $(FLOW_DIR)/detail_place.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,detail_place)
+
+# pictures of the placed layout and its density, drawn by OpenROAD's viewer without a display
+$(BUILD_DIR)/osuna_pme_placed.png $(BUILD_DIR)/osuna_pme_density.png &: $(BUILD_DIR)/4_place.def $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
+	  $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/picture.log; exit 1; }
+
+.PHONY: layout-picture
+layout-picture: $(BUILD_DIR)/osuna_pme_placed.png $(BUILD_DIR)/osuna_pme_density.png
