@@ -128,7 +128,7 @@ that was accepted before the first cycle of the hold is marked as usual and copi
 The hold ends in the cycle after the remap handshake (``remap_valid`` and ``remap_ready`` high on one
 edge). A held write is accepted at the earliest in that cycle, and is then not marked, since the page is no
 longer live. The translation block has the new mapping by then, so the write goes to the destination.
-On an abort the hold ends at once, with no remap.
+On an abort the hold ends within eight cycles of the error response, with no remap.
 
 Only one page is held at a time.
 

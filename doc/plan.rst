@@ -79,7 +79,8 @@ Abort
 ~~~~~
 
 An SLVERR or DECERR response aborts the page whose slot is in its ID. The page stops being live, its hold
-ends in the next cycle, no remap is sent, no further line of it is issued, and its completion record carries
+ends within eight cycles of the response (the error takes three cycles to leave the copy engine), no
+remap is sent, no further line of it is issued, and its completion record carries
 the response code. The slot stays allocated until its counters reach zero (design review R6). Reads of the
 aborted slot that still return free their buffer entries without a write, lines not yet written are dropped,
 and later errors of the slot are ignored. Only then can a new page take the slot, so none of the old page's
