@@ -75,7 +75,7 @@ Ports
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
-     - scan shift enable and test mode; both low in functional operation
+     - scan shift enable, and the chip's test mode (not used inside the block); both low in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
@@ -411,5 +411,6 @@ Test modes
 ----------
 
 In functional operation ``scan_en`` and ``test_mode`` are low. In scan shift ``scan_en`` is high, every
-SRAM's enables are held off and each clock gate passes the clock. ``test_mode`` high makes each internal
-reset follow its pin directly, past the synchronizer.
+SRAM's enables are held off and each clock gate passes the clock. ``test_mode`` is not used inside the block.
+Every reset is synchronous, and the flip-flops of its synchronizer are on the scan chains, so the tester
+controls the reset through them.

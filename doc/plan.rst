@@ -321,8 +321,7 @@ while the logic behind it is in reset.
 Mode   scan_en  test_mode  Behaviour
 =====  =======  =========  =====================================================================================
 func   0        0          clk at 1.1 GHz, lite_clk at 550 MHz
-shift  1        1          both clocks at 200 MHz, macro enables held off, clock gates pass the clock, internal
-                           resets follow their pins past the synchronizers
+shift  1        1          both clocks at 200 MHz, macro enables held off, clock gates pass the clock
 =====  =======  =========  =====================================================================================
 
 Scan

@@ -1,7 +1,7 @@
 // OSUNA-PME top: page migration engine of the CXL tiered-memory expander
 
 module osuna_pme #(
-  parameter int SLOTS = 64
+  parameter int SLOTS = 45
 ) (
   // clocks and resets
   input  logic         clk,
@@ -108,23 +108,22 @@ module osuna_pme #(
 
   pme_reset_sync u_reset_sync (
     .clk       (clk),
-    .arst_n    (rst_n),
-    .test_mode (test_mode),
-    .rst       (rst)
+    .arst_n (rst_n),
+    .rst    (rst)
   );
 
   pme_reset_sync u_lite_reset_sync (
     .clk       (lite_clk),
-    .arst_n    (lite_rst_n),
-    .test_mode (test_mode),
-    .rst       (lite_rst)
+    .arst_n (lite_rst_n),
+    .rst    (lite_rst)
   );
 
-  // Scan chains are stitched in layout.
-  logic unused_scan_in;
+  // Scan chains are stitched in layout. test_mode is a chip-level test port that the block does not use,
+  // since every reset is synchronous and its synchronizer flops are on the chains.
+  logic unused_test_inputs;
 
-  assign scan_out       = '0;
-  assign unused_scan_in = ^scan_in;
+  assign scan_out           = '0;
+  assign unused_test_inputs = ^{scan_in, test_mode};
 
   // configuration
   logic        cfg_enable;

@@ -3,7 +3,6 @@
 module pme_reset_sync (
   input  logic clk,
   input  logic arst_n,
-  input  logic test_mode,
   output logic rst
 );
 
@@ -19,7 +18,8 @@ module pme_reset_sync (
     .q   (arst_n_sync)
   );
 
-  // In test mode the reset follows its pin, so that the tester controls it
-  assign rst = test_mode ? ~arst_n : ~arst_n_sync;
+  // No test-mode bypass: synthesis added a consensus term to such a mux that let the pin reach every
+  // register. The synchronizer's flops are on the chains, so the tester controls the reset through them.
+  assign rst = ~arst_n_sync;
 
 endmodule

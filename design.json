@@ -1,0 +1,105 @@
+{
+  "top": "osuna_pme",
+  "files": [
+    "rtl/pme_clock_gate.sv",
+    "rtl/pme_sync.sv",
+    "rtl/pme_reset_sync.sv",
+    "rtl/pme_copy_ram.sv",
+    "rtl/pme_queue_ram.sv",
+    "rtl/pme_meta_ram.sv",
+    "rtl/pme_bitmap_ram.sv",
+    "rtl/pme_feedthrough.sv",
+    "rtl/pme_snoop_match.sv",
+    "rtl/pme_bitmap.sv",
+    "rtl/pme_slots.sv",
+    "rtl/pme_quiesce.sv",
+    "rtl/pme_copy_pick.sv",
+    "rtl/pme_copy.sv",
+    "rtl/pme_queue.sv",
+    "rtl/pme_regs.sv",
+    "rtl/pme_lite_port.sv",
+    "rtl/osuna_pme.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "lite_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "osuna_pme_tb",
+    "files": [
+      "tb/pme_tb_common_pkg.sv",
+      "tb/pme_memory_pkg.sv",
+      "tb/pme_model_pkg.sv",
+      "tb/pme_fabric_pkg.sv",
+      "tb/pme_snoop_pkg.sv",
+      "tb/pme_remap_pkg.sv",
+      "tb/pme_lite_pkg.sv",
+      "tb/pme_feedthrough_pkg.sv",
+      "tb/pme_sequences.sv",
+      "tb/osuna_pme_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=late_commit",
+      "+test=late_commit +seed=2",
+      "+test=interleave",
+      "+test=interleave +seed=2",
+      "+test=converge",
+      "+test=errors",
+      "+test=errors +seed=2",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=registers",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/pme_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_line",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Live Migration of FPGA Applications"
+    ]
+  }
+}
