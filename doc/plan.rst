@@ -165,11 +165,21 @@ The cell count is taken at the first synthesis, which is always at full size, an
 value between 40 and 64 that comes nearest 48,000 placed cells. Each synthesis that decides SLOTS adds a row
 below.
 
-=====  =====  ============  ============  ==============================
-Stage  SLOTS  Flops         Placed cells  Basis
-=====  =====  ============  ============  ==============================
-Plan   64     about 13,000  about 48,000  estimate from 140 flops a slot
-=====  =====  ============  ============  ==============================
+=================  =====  ============  ============  ============================================
+Stage              SLOTS  Flops         Placed cells  Basis
+=================  =====  ============  ============  ============================================
+Plan               64     about 13,000  about 48,000  estimate from 140 flops a slot
+First synthesis    64     17,174        59,201        run 01, synthesis of 53,855 cells
+Sizing             46                   48,844        run 02
+Sizing             45                   47,248        run 02
+Chosen             45     13,890        47,369        run 03, commit 39df84c, flow's pinned threads
+=================  =====  ============  ============  ============================================
+
+The first synthesis came to about 4,200 more flops than planned. The copy engine alone holds about 5,000
+(poison, per-slot frame bits and line counters, and the 256-bit data registers), against the plan's 4,000
+for all logic outside the slot table. A slot costs about 535 synthesized and 590 placed cells, so 45 slots
+come nearest 48,000 placed cells. SLOTS is therefore 45, within the range that the architects accept, and
+45 pages can be in flight at once. Copy throughput does not depend on it.
 
 Mark pipeline
 -------------

@@ -25,11 +25,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-save_image -area $area -width 600 $build_dir/osuna_pme_placed.png
+save_image -area $area -width 400 $build_dir/osuna_pme_placed.png
 
 # Placement density over the same area
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_heatmap Placement rebuild
 gui::set_heatmap Placement ShowLegend 1
 gui::set_display_controls "Heat Maps/Placement Density" visible true
-save_image -area $area -width 600 $build_dir/osuna_pme_density.png
+save_image -area $area -width 400 $build_dir/osuna_pme_density.png

@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Stage is the last stage the run reached. Slack is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and the setup uncertainty of 27 ps. "Ideal" means before the
+clock tree. Area is the placed core area of cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 01
+     - RTL of 107cd2e
+     - detailed placement, SLOTS = 64
+     - +18.6 (ideal)
+     - 0
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 55.8% utilization
+     - `01_first_synthesis.rst`
+   * - 02
+     - RTL of 39df84c
+     - detailed placement, SLOTS = 45 and 46
+     - met (ideal)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 
+     - `02_slots.rst`
+   * - 03
+     - 39df84c
+     - detailed placement, SLOTS = 45
+     - +22.4 (ideal)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 16,406 (55%)
+     - `03_trial_placement.rst`
