@@ -77,7 +77,7 @@ its failing case, its severity, the fix, and the test or run that covers it.
      - A lite flop that toggles every lite cycle gives the core the phase. The core takes commands only after
        a lite edge and holds each response until it is taken. The lite slave keeps its ready signals low
        while the core is in reset and answers an accepted transfer with SLVERR.
-     - Bench run lite_traffic at the full AXI4-Lite rate, checking that every push lands once, and bench run
+     - Bench run registers at the full AXI4-Lite rate, checking that every push lands once, and bench run
        resets with a core reset during a register access.
    * - R8
      - The slot table (about 6,900 flops, 3,900 um2) in the region between the two bands comes to 59% at
@@ -85,15 +85,14 @@ its failing case, its severity, the fix, and the test or run that covers it.
      - medium
      - The slot table takes the whole west side down to the south edge, the south band lies only under and
        beside the copy buffer, and the AR, AW and B pins move to the south-west.
-     - Trial placement, with the floorplan check's utilization per region. Its record in runs/ keeps the
-       density map and the layout picture.
+     - Run 03, the trial placement: the floorplan check gives 53.8% in the slot table and 53.3% in the south
+       band, with the density map and the layout picture in doc/images.
    * - R9
      - irq is timed on lite_clk with a 910 ps output delay, but launched by a core flop at 0.909 ns for the
        lite edge at 1.818 ns. The slack is about -0.12 ns at the slow corner.
      - medium
      - irq, like every lite_clk port, is driven and captured by lite_clk flops only.
-     - Placed timing at the slow corner in func mode, with the lite output paths reported in the trial run's
-       record in runs/.
+     - Run 03: placed timing at the slow corner in func mode gives irq +733.9 ps against its 910 ps budget.
    * - R10
      - The copy buffer column needs 16 + 2 + 84 + 2 = 104 um from the south edge, which leaves 37 um of the
        141 um core. A 40 um north band overlaps it by 3 um, and the 42 um descriptor macro does not fit in
@@ -101,5 +100,5 @@ its failing case, its severity, the fix, and the test or run that covers it.
      - low
      - The north band is y 104 to 141. The bitmap and descriptor macros sit flush with the north edge, the
        descriptor west of x 85, where it may reach down to y 97.
-     - The floorplan check (no macro overlap, halos kept, every macro 14 um from the core edge or flush with
-       it), recorded with the trial placement in runs/.
+     - The floorplan check in CI (no macro overlap, halos kept, every macro 14 um from the core edge or
+       flush with it), passing on run 03.

@@ -34,3 +34,31 @@ and routing take the margin away: the count compare and the FIFO write can be sp
 
 Equivalence of the placed, stitched netlist against the RTL (scan_en held at 0, scan outputs removed
 from both sides) was run on this netlist.
+
+The floorplan check (``make check-floorplan``) reports the placed utilization by region, which answers
+review finding R8. The density map is ``doc/images/osuna_pme_density.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Placed density of its rows
+   * - slot table, west side down to the south edge
+     - 53.8%
+   * - south band under the copy buffer
+     - 53.3%
+   * - copy buffer channels
+     - 46.4%
+   * - north band
+     - 51.0%
+   * - feedthrough strips, west and east
+     - 13.4%, 13.3%
+   * - whole core
+     - 55.1%
+
+The lite_clk output paths, for review finding R9, with placement parasitics::
+
+   irq (output)              required 881.00  arrival 147.12  slack +733.88
+   s_axil_rdata[29] (output) required 881.00  arrival 148.07  slack +732.93
+
+Both start at lite_clk flops, so they have the whole lite period less the 910 ps budget.
