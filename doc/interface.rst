@@ -305,7 +305,7 @@ addresses and bits 1:0 are ignored.
      - COMPLETE
      - RO, read pops
      - 0
-     - [31] valid, [30] aborted, [29:28] response code of the abort, [27:0] host page tag
+     - [31] valid, [30] aborted, [29:28] response code of the abort (00 for a page that was remapped), [27:0] host page tag
    * - 0x048
      - PAGES_DONE
      - RO
