@@ -170,3 +170,92 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 	$(MAKE) vt-share
+
+# scan shift, four-state reset and port skew checks
+DFT_DIR := build/dft
+SCAN_NETLIST := $(BUILD_DIR)/$(LAST_STAGE).v
+RESET_NETLIST := $(SCAN_NETLIST)
+SKEW_DB := $(firstword $(wildcard $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/5_cts.odb) $(BUILD_DIR)/$(LAST_STAGE).odb)
+SCAN_DIR := $(DFT_DIR)/scan
+RESET_DIR := $(DFT_DIR)/reset
+SKEW_DIR := $(DFT_DIR)/skew
+KIT_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+DFT_CELLS := $(foreach vt,R L SL,$(DFT_DIR)/cells/cells_$(vt).v)
+DFT_MACRO_MODELS := $(addprefix models/,$(addsuffix .v,$(MACRO_NAMES)))
+
+.PHONY: dft scan-shift reset-x reset-x-rtl reset-x-netlist port-skew dft-bad-inputs
+
+dft: scan-shift reset-x port-skew
+
+# Run-time copies of the kit's cell models, one for each Vt. Flop and latch outputs get 50 ps, so that the
+# zero-delay buffers of a clock tree cannot race the data that the flops launch.
+$(DFT_DIR)/cells/cells_%.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	@cat $^ | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	  -e 's/^\(\s*\)buf (\(QN\?\), int_fwire_\(IQN\?\));/\1buf #0.05 (\2, int_fwire_\3);/' > $@
+	@grep -q 'buf #0.05 (QN, int_fwire_IQN)' $@ || { echo "$@: no flop output delayed"; rm $@; exit 1; }
+
+# scan shift through every chain, with lengths and polarities traced from the netlist
+scan-shift: $(DFT_CELLS)
+	@mkdir -p $(SCAN_DIR)
+	@$(TCLSH) scripts/scan_chains.tcl $(SCAN_NETLIST) $(SCAN_DIR)/chains.txt > $(SCAN_DIR)/chains.log \
+	  || { cat $(SCAN_DIR)/chains.log; exit 1; }
+	@tail -n 1 $(SCAN_DIR)/chains.log
+	@$(SIM_RUN) --top scan_shift_tb tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(DFT_CELLS) $(DFT_MACRO_MODELS) \
+	  +chains=$(SCAN_DIR)/chains.txt > $(SCAN_DIR)/shift.log 2>&1; status=$$?; \
+	  grep -E '^(chain |SCAN |[0-9]+ shifts|[0-9]+ passed)' $(SCAN_DIR)/shift.log; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log
+
+# four-state reset, on the RTL and on the netlist
+RESET_RTL_FILES = $(RTL_FILES)
+
+define reset_run
+	@mkdir -p $(RESET_DIR)
+	@echo "$(3)"
+	@$(SIM_RUN) --top reset_x_tb tests/reset/reset_x_tb.sv $(1) > $(2) 2>&1; status=$$?; \
+	  grep -E '^(pass |FAIL |RESET |resets |at the end|[0-9]+ passed)' $(2); \
+	  [ $$status -eq 0 ] && grep -q '^RESET PASS' $(2)
+endef
+
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl: | check-files
+	$(call reset_run,$(MODEL_FILES) $(RESET_RTL_FILES),$(RESET_DIR)/rtl.log,RTL)
+
+reset-x-netlist: $(DFT_CELLS)
+	$(call reset_run,$(RESET_NETLIST) $(DFT_CELLS) $(DFT_MACRO_MODELS),$(RESET_DIR)/netlist.log,$(RESET_NETLIST))
+
+# clock arrival at the port registers and insertion delay, on the latest database with a clock tree
+port-skew:
+	@mkdir -p $(SKEW_DIR)
+	@STAGE_DB=$(SKEW_DB) $(PNR) scripts/port_skew.tcl > $(SKEW_DIR)/port_skew.log 2>&1; status=$$?; \
+	  if grep -q '^clock ' $(SKEW_DIR)/port_skew.log; then sed -n '/^clock /,$$p' $(SKEW_DIR)/port_skew.log; \
+	  else tail -n 20 $(SKEW_DIR)/port_skew.log; fi; exit $$status
+
+# Each check on its bad input from tests/cases, where it must fail. The inputs are made afresh on every run, and
+# the stage files are no prerequisites, so that this target never starts a layout stage.
+CASES_DIR := $(DFT_DIR)/cases
+LITE_PORT_NO_RESET := $(CASES_DIR)/rtl/pme_lite_port.sv
+
+# A bad input counts as caught only where the check's own verdict names the fault.
+define must_fail
+	@$(MAKE) --no-print-directory $(1) > $(CASES_DIR)/$(2).log 2>&1; status=$$?; \
+	  grep -E '$(3)' $(CASES_DIR)/$(2).log; \
+	  if [ $$status -eq 0 ]; then echo "NOT CAUGHT: $(2)"; exit 1; \
+	  elif grep -qE '$(3)' $(CASES_DIR)/$(2).log; then echo "caught: $(2)"; \
+	  else echo "$(2) failed for another reason ($(CASES_DIR)/$(2).log)"; exit 1; fi
+endef
+
+dft-bad-inputs: $(DFT_CELLS)
+	@mkdir -p $(CASES_DIR)/rtl
+	@$(TCLSH) tests/cases/scan_broken_netlist.tcl $(SCAN_NETLIST) $(CASES_DIR)/scan_enable_cut.v SE
+	@$(TCLSH) tests/cases/scan_broken_netlist.tcl $(SCAN_NETLIST) $(CASES_DIR)/scan_input_cut.v SI
+	@sed -f tests/cases/lite_awready_no_reset.sed rtl/pme_lite_port.sv > $(LITE_PORT_NO_RESET)
+	@! cmp -s rtl/pme_lite_port.sv $(LITE_PORT_NO_RESET)
+	@STAGE_DB=$(BUILD_DIR)/4_place.odb TRIAL_DIR=$(CASES_DIR) $(PNR) tests/cases/skew_trial_tree.tcl \
+	  > $(CASES_DIR)/trial_tree.log 2>&1 || { tail -n 20 $(CASES_DIR)/trial_tree.log; exit 1; }
+	$(call must_fail,scan-shift SCAN_NETLIST=$(CASES_DIR)/scan_enable_cut.v SCAN_DIR=$(CASES_DIR)/scan_enable_cut,scan_enable_cut,^chain .*FAIL|^SCAN FAIL)
+	$(call must_fail,scan-shift SCAN_NETLIST=$(CASES_DIR)/scan_input_cut.v SCAN_DIR=$(CASES_DIR)/scan_input_cut,scan_input_cut,^chain .*broken|^FAIL: )
+	$(call must_fail,reset-x-rtl RESET_RTL_FILES="$(subst rtl/pme_lite_port.sv,$(LITE_PORT_NO_RESET),$(RTL_FILES))" RESET_DIR=$(CASES_DIR)/lite_awready_no_reset,lite_awready_no_reset,^FAIL |^RESET FAIL)
+	$(call must_fail,port-skew SKEW_DB=$(CASES_DIR)/trial_cts_late.odb SKEW_DIR=$(CASES_DIR)/skew_late_register,skew_late_register, FAIL$$|^SKEW FAIL)
+	$(call must_fail,port-skew SKEW_DB=$(BUILD_DIR)/4_place.odb SKEW_DIR=$(CASES_DIR)/skew_no_tree,skew_no_tree,^SKEW NOT MEASURED)
