@@ -34,3 +34,26 @@ $(BUILD_DIR)/osuna_pme_placed.png $(BUILD_DIR)/osuna_pme_density.png &: $(BUILD_
 
 .PHONY: layout-picture
 layout-picture: $(BUILD_DIR)/osuna_pme_placed.png $(BUILD_DIR)/osuna_pme_density.png
+
+# Clock tree, routing and finishing, at the slow and fast corners
+ROUTE_COMMON := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings.tcl $(SDC_FUNC)
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/cts.tcl $(ROUTE_COMMON)
+	$(call layout_stage,cts)
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_cts.odb $(FLOW_DIR)/route.tcl $(ROUTE_COMMON)
+	$(call layout_stage,route)
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/finish.tcl \
+    $(ROUTE_COMMON)
+	$(call layout_stage,finish)
+
+# The SRAMs of the kit have no layout, so their cells stay empty in the merged GDS.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/merge_gds.py
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) -rd allow_empty='fake.*' -r $(FLOW_DIR)/merge_gds.py \
+	  > $(BUILD_DIR)/merge_gds.log 2>&1 || { tail -n 20 $(BUILD_DIR)/merge_gds.log; exit 1; }
+
+.PHONY: cts route final
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds

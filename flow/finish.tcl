@@ -1,0 +1,49 @@
+# Fill, final checks and the final views
+
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/corners.tcl
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $flow_dir/settings.tcl
+
+# Fill
+# Plain fillers only, since decap cells dropped in after routing can break spacing to the wires. Each
+# gap takes fillers of the threshold voltage of its neighbours, so all three are offered.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+
+# Checks
+check_placement -verbose
+set antenna_violations [check_antennas -report_file $build_dir/6_final_antenna.rpt]
+if {$antenna_violations > 0} {
+  error "finish: $antenna_violations antenna violations"
+}
+report_design_area
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {TAPCELL_* FILLER*} $build_dir/6_final.v
+
+# Timing on extracted wires
+# Extraction drops the router's patches in memory, so it follows the writes above.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -format end -group_path_count 5
+  report_checks -path_delay min -corner $corner -format end -group_path_count 5
+}
+report_checks -path_delay max -corner slow -fields {slew capacitance fanout}
+report_checks -path_delay min -corner fast -fields {slew capacitance fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_tns
+report_tns -min
+puts "Final: setup slack [corner_slack slow max] (slow), [corner_slack fast max] (fast); hold slack [corner_slack fast min] (fast), [corner_slack slow min] (slow)"

@@ -1,0 +1,62 @@
+# Global route, repair on its wires, antennas and detailed route
+
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/corners.tcl
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $flow_dir/settings.tcl
+
+# Global route
+# Without -allow_congestion an overflow stops the stage here, with the congestion report written.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "Global route: setup slack [corner_slack slow max] (slow), hold slack [corner_slack fast min] (fast)"
+
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin 5 -hold_margin 3
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_repaired.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_clock_skew -hold
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -format end -group_path_count 5
+  report_checks -path_delay min -corner $corner -format end -group_path_count 5
+}
+report_checks -path_delay max -corner slow -fields {slew capacitance fanout}
+report_checks -path_delay min -corner fast -fields {slew capacitance fanout}
+report_tns
+report_tns -min
+report_design_area
+
+# Detailed routing only follows a global route that nearly meets timing: at most 2% of the clock
+# period short of setup at the slow corner, and 5 ps short of hold at the fast one.
+set setup_slack [corner_slack slow max]
+set hold_slack [corner_slack fast min]
+puts "After repair on global routes: setup slack $setup_slack (slow), hold slack $hold_slack (fast)"
+if {$setup_slack < -18.0 || $hold_slack < -5.0} {
+  write_db $build_dir/5_route_global.odb
+  error "route: timing on global routes is too far from met to route in detail"
+}
+
+# Antennas
+# The kit has no diode cell, so any violation is cured with metal bridges.
+if {[check_antennas -report_file $build_dir/5_route_antenna_global.rpt] > 0} {
+  repair_antennas -jumper_only
+}
+
+# Detailed route
+detailed_route -output_drc $build_dir/5_route_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/5_route_antenna.rpt
+
+write_db $build_dir/5_route.odb
