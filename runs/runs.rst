@@ -48,3 +48,13 @@ clock tree. Area is the placed core area of cells and macros.
      - not run
      - 16,406 (55%)
      - `03_trial_placement.rst`
+   * - 04
+     - 93f75db
+     - routed, merged GDS, whole sign-off run
+     - +31.4 (sign-off)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0 over physical tracks
+     - 953 V6 spacing and M7 width (sign-off deck, 66 of 330 windows); 0 from the router
+     - 17,097 (58%)
+     - `04_first_route.rst`
