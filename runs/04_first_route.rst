@@ -2,8 +2,10 @@ Run 04: first routed layout and the first whole sign-off run
 =============================================================
 
 Commit 93f75db, ``make final`` with the pinned four threads from run 03's placement, then
-``signoff run signoff/osuna_pme.toml --record`` on the routed DEF and merged GDS. The bench and mutant
-figures come from commit 672222f, whose testbench the run read.
+``signoff run signoff/osuna_pme.toml --record`` on the routed DEF and merged GDS. The run started while
+the testbench's last checks were still being added (commits f97910d and 672222f), so its bench, gate
+simulation and mutant results are not tied to one commit; CI's run on 672222f gave bench 16 of 16 and
+mutants above both bars.
 
 Flow figures
 ------------
@@ -42,7 +44,7 @@ Sign-off
 
 The run ended SIGNOFF FAIL, 13 passed, with drc and electrical open. Every other FAIL had one failing
 item only, "nothing fails under the pending row": the rows had been written before the layout existed.
-They leave the pending list with this record, so the same layout now reads OPEN on drc and electrical.
+They leave the pending list with this record. The layout was not run again without them.
 Lines from the run's report::
 
    PASS  placement    4 of 4 items passed
