@@ -82,7 +82,7 @@ var
   hold_busy : boolean;
   hold : slot_t;
 
--- helpers
+-- functions
 
 function tag_live(s : slot_t) : boolean;
 begin
