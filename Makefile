@@ -154,8 +154,16 @@ vt-share: $(NETLIST) $(BUILD_DIR)/$(LAST_STAGE).def
 	$(TCLSH) scripts/vt_share.tcl $(BUILD_DIR)/$(LAST_STAGE).def
 
 # sign-off
-signoff: $(NETLIST) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+# The whole sign-off run, then the project's own checks on the final layout. Every part runs, and any failure
+# fails the target.
+signoff: $(NETLIST) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v
+	status=0; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	$(MAKE) reset-x RESET_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	$(MAKE) port-skew SKEW_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) vt-share check-floorplan || status=1; \
+	exit $$status
 
 signoff-early: $(BUILD_DIR)/$(LAST_STAGE).def
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $< --out build/signoff/$(TOP).early

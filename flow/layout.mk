@@ -57,3 +57,25 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/merge_gds.py
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds
+
+# Hand-off views for the expander top: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin order
+VIEW_DIR := build/handoff
+VIEW_CORNERS := SS TT FF
+
+$(VIEW_DIR)/osuna_pme.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/osuna_pme_%.lib: $(BUILD_DIR)/6_final.odb $(VIEW_DIR)/osuna_pme.sdc $(FLOW_DIR)/views.tcl
+	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/osuna_pme.sdc \
+	  $(PNR) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -n 20 $(VIEW_DIR)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/osuna_pme.lef: $(VIEW_DIR)/osuna_pme_SS.lib
+
+.PHONY: handoff
+handoff: $(addprefix $(VIEW_DIR)/osuna_pme_,$(addsuffix .lib,$(VIEW_CORNERS))) $(VIEW_DIR)/osuna_pme.lef \
+    $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(FLOW_DIR)/ft_pin_order.txt
+	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/osuna_pme.gds
+	cp $(BUILD_DIR)/6_final.v $(VIEW_DIR)/osuna_pme.v
+	cp $(BUILD_DIR)/6_final.spef $(VIEW_DIR)/osuna_pme.spef
+	cp $(FLOW_DIR)/ft_pin_order.txt $(VIEW_DIR)/osuna_pme_ft_pin_order.txt
