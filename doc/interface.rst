@@ -113,24 +113,24 @@ write a cycle.
 Hold
 ~~~~
 
-While a page is held, both ports switch to checked acceptance:
+Up to HOLDS pages are held at once (CONFIG[19:16], 4 in this block), each from the start of its final
+copy to its own remap handshake. While any page is held, both ports switch to checked acceptance:
 
 1. ``snoopN_ready`` is low in the first cycle that a request is presented.
-2. The request at the pins is compared with the held page in that cycle.
-3. If it is not the held page, ``snoopN_ready`` is high in the next cycle and the write is taken. Ready is
+2. The request at the pins is compared with every held page in that cycle.
+3. If it is none of them, ``snoopN_ready`` is high in the next cycle and the write is taken. Ready is
    then low again in the cycle after, for the next request.
-4. If it is the held page, ``snoopN_ready`` stays low until the hold is released.
+4. If it is a held page, ``snoopN_ready`` stays low until that page's hold is released.
 
-Writes to other pages therefore pass at one every two cycles on each port for the length of the hold,
-and a write to another page is never refused beyond its one checked cycle. A write to the held page
-that was accepted before the first cycle of the hold is marked as usual and copied by the final copy.
+Writes to other pages therefore pass at one every two cycles on each port while any hold lasts, and a
+write to a page that is not held is never refused beyond its one checked cycle. A write to a held page
+that was accepted before the first cycle of its hold is marked as usual and copied by the final copy.
 
 The hold ends in the cycle after the remap handshake (``remap_valid`` and ``remap_ready`` high on one
 edge). A held write is accepted at the earliest in that cycle, and is then not marked, since the page is no
 longer live. The translation block has the new mapping by then, so the write goes to the destination.
-On an abort the hold ends within eight cycles of the error response, with no remap.
-
-Only one page is held at a time.
+On an abort the hold ends within eight cycles of the error response, with no remap. Each held page is
+released on its own, and the others stay held.
 
 Remap port
 ----------
@@ -148,7 +148,9 @@ Remap port
 ``remap_valid`` rises once for each page that finishes without error, after every line of the final copy
 has had its write response. It stays high, with the data stable, until ``remap_ready``. While the
 translation block holds ``remap_ready`` low, the page stays held and its slot stays busy. The engine goes
-on copying other pages' rounds, but no other page can be held until the remap is taken.
+on copying other pages' rounds, and up to HOLDS pages in all can be held and finally copied, but their
+remaps wait until this one is taken. Remaps are offered one at a time, and their order among held pages
+is free.
 
 AXI4 master
 -----------
@@ -245,7 +247,7 @@ addresses and bits 1:0 are ignored.
      - CONFIG
      - RO
      - SLOTS
-     - [7:0] number of slots, [15:8] queue depth (128)
+     - [7:0] number of slots, [15:8] queue depth (128), [19:16] HOLDS, pages held at once (4)
    * - 0x008
      - CTRL
      - RW
@@ -255,7 +257,8 @@ addresses and bits 1:0 are ignored.
      - SETTLE
      - RW
      - 64
-     - [15:0] settle interval in cycles; values under 8 act as 8
+     - [15:0] settle interval in cycles. Values under SETTLE_MIN act as SETTLE_MIN, and the register reads
+       back what was written
    * - 0x010
      - THRESHOLD
      - RW
@@ -266,6 +269,11 @@ addresses and bits 1:0 are ignored.
      - RW
      - 4
      - [3:0] most re-copy rounds after the first pass
+   * - 0x018
+     - SETTLE_MIN
+     - RO
+     - 8
+     - [15:0] the fabric's longest commit time for a host write, set at integration (see `Settle interval`_)
    * - 0x020
      - DESC_TAG
      - RW
@@ -341,8 +349,12 @@ order. The page then goes live. Its first pass starts at least SETTLE cycles lat
 before the page went live have committed in the fabric before their lines are read. Clearing CTRL[0]
 stops new assignments and lets pages already in slots finish.
 
-Software must not queue a page that is already queued or live. The engine does not check this, and the
-outcome of two slots on one page is undefined.
+Dependent descriptors run in push order. The head waits, and holds back every descriptor behind it, while
+any slot that is not free holds the same host page, or a source or destination frame equal to the head's
+source or destination frame. So a page moved from F1 to F2 and then back to F1 makes two migrations one
+after the other, and a page moved into a frame that another page is leaving waits until that page has
+finished. A slot is free again once its completion record has entered the completion FIFO. The check takes
+one slot a cycle, so two assignments are at least SLOTS + 4 cycles apart.
 
 Completion records
 ~~~~~~~~~~~~~~~~~~
@@ -367,11 +379,23 @@ Each page goes through the following, with up to SLOTS pages in slots at once:
    copied, their writes complete, and the remap is sent. The hold ends in the cycle after the remap
    handshake.
 
-The engine copies one page's round at a time: the held page's final copy first, then the page that has
+The engine copies one page's round at a time: final copies of held pages first, then the page that has
 waited longest past its round barrier. With the engine free, a page's first pass takes 256 cycles.
 
 At the remap handshake, each line of the destination holds the data of the last host write to that line
 that was accepted before the hold began, or the source's data where there was none, with its poison.
+
+Settle interval
+~~~~~~~~~~~~~~~
+
+The engine counts its own reads and writes, but it cannot see when the fabric commits a host write. It
+relies on the settle interval instead: a host write accepted at a snoop port in cycle *c* must have
+committed in the fabric by cycle *c* + SETTLE. If it commits later, the final copy or a later round can read
+the old line, and the write is lost without an error. The fabric's longest commit time is therefore a
+figure of the expander's integration. It is given to the block as the parameter SETTLE_MIN, which SETTLE_MIN
+reads back, and SETTLE values under it act as SETTLE_MIN. This block is built with SETTLE_MIN at 8 cycles,
+which is right only for a fabric that commits every host write within 8 cycles of its acceptance. SETTLE
+resets to 64 or to SETTLE_MIN, whichever is larger.
 
 Resets
 ------
@@ -381,7 +405,7 @@ three cycles of its own clock after the pin changes.
 
 Core reset alone (``rst_n`` low):
 
-- All migrations and the hold are abandoned. The queue, the slots and the completion FIFO are emptied, and
+- All migrations and holds are abandoned. The queue, the slots and the completion FIFO are emptied, and
   the core registers return to their reset values.
 - ``snoopN_ready`` and ``remap_valid`` are low. A remap that was offered and not taken is withdrawn.
 - The AXI4 master drives every VALID and READY low. ``rst_n`` is also the AXI4 link's reset, so the fabric
@@ -393,7 +417,9 @@ Core reset alone (``rst_n`` low):
 AXI4-Lite reset alone (``lite_rst_n`` low):
 
 - The slave ends the transfer in progress: BVALID, RVALID and the READY outputs go low, and the response is
-  not given. A register access that had reached the core still completes there.
+  not given. A register access that had reached the core still completes there, and the core drops its
+  response, so that no response of a transfer from before the reset can answer a later one.
+- After the release, AWREADY, WREADY and ARREADY stay low until the core has dropped any such response.
 - ``irq`` is low.
 - The engine, the queue and the core registers keep running.
 
