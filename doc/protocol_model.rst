@@ -20,7 +20,8 @@ error or does not finish within 300 s, and when a broken one does not fail. Logs
 Protocol model
 --------------
 
-Two slots each migrate their own page of two lines. The host writes through two snoop ports, and a
+Two slots each migrate their own page of two lines, and both may be held at once, as in the block, which
+holds up to HOLDS pages. The host writes through two snoop ports, and a
 fabric commits host writes and completes copy reads and writes in any order. Data are version numbers.
 Version 1 is the page's initial contents, each accepted write to a line takes the next number, and 0 is
 a destination line that was never written.
@@ -42,7 +43,7 @@ copy read          Issued by the engine for the lowest line left in the round. I
 copy write         Its response puts the sampled version into the destination line.
 round barrier      The last issue flips the parity and clears the new parity's rows (the fresh flags). The
                    slot then waits for zero counters and the settle, and reads the finished parity's rows.
-hold to release    Hold (one slot at a time), settle, drain, final copy of the lines in both parities,
+hold to release    Hold (both slots may be held at once), settle, drain, final copy of the lines in both parities,
                    write responses, remap offered, remap handshake. The handshake switches the mapping and
                    releases the hold in the same step, so a held write is accepted after it.
 error              One read or write error response. The slot aborts, its hold ends, no remap is sent,
@@ -99,9 +100,9 @@ no accepted write lost   At the remap handshake every destination     Every writ
                                                                       final read.
 order                    A copy write never puts an older version     Not applicable.
                          into a destination line than it holds.
-hold                     One hold at a time.                          No write to the held page is accepted,
-                                                                      and a write to another page is refused
-                                                                      for one cycle at most.
+hold                     A page in settle, drain or final copy is     No write to a held page is accepted,
+                         held.                                        and a write to a page that is not held
+                                                                      is refused for one cycle at most.
 unexpected messages      Copy responses for a slot with nothing       A row read after its flag is set and
                          outstanding, marks for a page whose tag has  before its first mark is written.
                          left.
@@ -119,7 +120,10 @@ that covers the fabric's commit delay. It leaves out AXI IDs, bursts and read be
 review R2), the sharing of the 256 buffer entries between slots, poison, the descriptor queue, resets
 (R5) and the AXI4-Lite side (R7). A slot is never taken by a second page, so the case of an aborted
 page's late responses reaching a new page (R6) is covered only in part, by the rule that the slot stays
-allocated until its counters are zero. At most one host write per line is in flight, which assumes that
+allocated until its counters are zero. The two slots always hold different pages in different frames,
+which the descriptor queue's ordering rule guarantees, so two migrations of one page are not modelled.
+The settle is taken to cover the fabric's commit delay, which the block cannot observe and takes from the
+SETTLE_MIN parameter. At most one host write per line is in flight, which assumes that
 the fabric commits writes to one address in order. THRESHOLD is 1, so every dirty line leads to a round
 until ROUND_LIMIT.
 
@@ -187,14 +191,14 @@ whole script takes about three minutes, most of it compiling the eight verifiers
 ==================================  ==========================  =========  ========  =========================
 Run                                 Switch cleared              States     Time (s)  Result
 ==================================  ==========================  =========  ========  =========================
-protocol                            none                        460,869    22.5      pass
-mark_pipeline                       none                        208,362    43.8      pass
-protocol_no_round_barrier           ROUND_BARRIER               299,535    8.9       fails as expected
-protocol_no_start_settle            START_SETTLE                213,733    6.9       fails as expected
-protocol_release_before_remap       RELEASE_AFTER_REMAP         119,614    3.5       fails as expected
-mark_pipeline_scan_before_settle    SCAN_AFTER_SETTLE           25,906     0.9       fails as expected
-mark_pipeline_fresh_at_write        FRESH_AT_ENCODE             141,472    7.4       fails as expected
-mark_pipeline_ready_after_hold      READY_AT_HOLD_EDGE          99,207     4.8       fails as expected
+protocol                            none                        464,487    32.0      pass
+mark_pipeline                       none                        233,711    45.1      pass
+protocol_no_round_barrier           ROUND_BARRIER               299,900    10.6      fails as expected
+protocol_no_start_settle            START_SETTLE                213,733    8.5       fails as expected
+protocol_release_before_remap       RELEASE_AFTER_REMAP         119,614    3.8       fails as expected
+mark_pipeline_scan_before_settle    SCAN_AFTER_SETTLE           28,320     1.2       fails as expected
+mark_pipeline_fresh_at_write        FRESH_AT_ENCODE             150,264    9.5       fails as expected
+mark_pipeline_ready_after_hold      READY_AT_HOLD_EDGE          100,180    5.7       fails as expected
 ==================================  ==========================  =========  ========  =========================
 
 The following runs were made once by hand, on copies of the models with one constant changed. They are

@@ -83,8 +83,7 @@ var
   fresh : array [slot_t] of array [port_t] of array [parity_t] of boolean;
 
   slots : array [slot_t] of slot_state_t;
-  hold_busy : boolean;
-  hold : slot_t;
+  holds : array [slot_t] of boolean;
   writes_left : 0..WRITES;
 
   -- lines owed to the scanner, by the parity row their mark went to
@@ -102,7 +101,12 @@ end;
 
 function held(s : slot_t) : boolean;
 begin
-  return hold_busy & hold = s;
+  return holds[s];
+end;
+
+function any_hold() : boolean;
+begin
+  return exists s : slot_t do holds[s] end;
 end;
 
 function hits_held_page(r : request_t) : boolean;
@@ -190,7 +194,6 @@ ruleset input0 : input_t; input1 : input_t; go0 : boolean; go1 : boolean do
        | slots[0].phase = HoldWait | slots[0].phase = Remap)
     & (!go1 | slots[1].phase = Idle | slots[1].phase = Round
        | slots[1].phase = HoldWait | slots[1].phase = Remap)
-    & !(go0 & go1 & slots[0].phase = HoldWait & slots[1].phase = HoldWait)
   ==>
   var
     go : array [slot_t] of boolean;
@@ -198,7 +201,7 @@ ruleset input0 : input_t; input1 : input_t; go0 : boolean; go1 : boolean do
     accepted : array [port_t] of boolean;
     live_before : array [slot_t] of boolean;
     hold_before : boolean;
-    held_before : slot_t;
+    held_before : array [slot_t] of boolean;
     next_request : request_t;
     next_encode : array [port_t] of encoded_t;
     count : 0..LINES;
@@ -214,9 +217,9 @@ ruleset input0 : input_t; input1 : input_t; go0 : boolean; go1 : boolean do
     for t : slot_t do
       live_before[t] := tag_live(t);
     end;
-    hold_before := hold_busy;
-    if hold_busy then
-      held_before := hold;
+    hold_before := any_hold();
+    for t : slot_t do
+      held_before[t] := holds[t];
     end;
 
     -- Scanner and final reads see the rows as they were before this edge.
@@ -356,9 +359,8 @@ ruleset input0 : input_t; input1 : input_t; go0 : boolean; go1 : boolean do
           slots[t].timer := slots[t].timer + 1;
         end;
       case HoldWait:
-        if go[t] & !hold_busy then
-          hold_busy := true;
-          hold := t;
+        if go[t] then
+          holds[t] := true;
           slots[t].phase := Hold;
           slots[t].timer := 1;
         end;
@@ -368,8 +370,7 @@ ruleset input0 : input_t; input1 : input_t; go0 : boolean; go1 : boolean do
         -- next cycle at the earliest.
         if go[t] then
           assert held(t) "remap without the hold";
-          hold_busy := false;
-          undefine hold;
+          holds[t] := false;
           slots[t].phase := Done;
           undefine slots[t].parity;
           undefine slots[t].round;
@@ -385,7 +386,7 @@ ruleset input0 : input_t; input1 : input_t; go0 : boolean; go1 : boolean do
     -- held, a request is checked against the held tag in its first cycle
     -- and ready rises in the next cycle unless it hits.
     for p : port_t do
-      if !(READY_AT_HOLD_EDGE ? hold_busy : hold_before) then
+      if !(READY_AT_HOLD_EDGE ? any_hold() : hold_before) then
         ready[p] := true;
       elsif !hold_before then
         ready[p] := false;
@@ -400,7 +401,7 @@ ruleset input0 : input_t; input1 : input_t; go0 : boolean; go1 : boolean do
     for p : port_t do
       if presented[p].valid & !accepted[p] then
         assert !refused[p]
-               | (hold_before & !presented[p].other & presented[p].slot = held_before)
+               | (!presented[p].other & held_before[presented[p].slot])
                "write to a page that is not held refused twice";
         refused[p] := true;
       else
@@ -450,12 +451,13 @@ begin
       end;
     end;
   end;
-  hold_busy := false;
-  undefine hold;
+  for s : slot_t do
+    holds[s] := false;
+  end;
   writes_left := WRITES;
 end;
 
-invariant "one hold at a time"
+invariant "every page in its hold phases is held"
   forall s : slot_t do
     (slots[s].phase = Hold | slots[s].phase = Remap) -> held(s)
   end;

@@ -79,8 +79,7 @@ var
 
   engine_busy : boolean;
   engine : slot_t;
-  hold_busy : boolean;
-  hold : slot_t;
+  holds : array [slot_t] of boolean;
 
 -- functions
 
@@ -96,7 +95,7 @@ end;
 
 function held(s : slot_t) : boolean;
 begin
-  return hold_busy & hold = s;
+  return holds[s];
 end;
 
 function counters_zero(s : slot_t) : boolean;
@@ -182,10 +181,7 @@ begin
   slots[s].phase := Aborting;
   undefine slots[s].copy_set;
   undefine slots[s].round;
-  if held(s) then
-    hold_busy := false;
-    undefine hold;
-  end;
+  holds[s] := false;
   if engine_busy & engine = s then
     engine_busy := false;
     undefine engine;
@@ -376,11 +372,10 @@ ruleset s : slot_t do
   end;
 
   rule "hold taken"
-    slots[s].phase = HoldWait & !hold_busy
+    slots[s].phase = HoldWait
   ==>
   begin
-    hold_busy := true;
-    hold := s;
+    holds[s] := true;
     start_settle(s);
     slots[s].phase := HoldSettle;
   end;
@@ -414,8 +409,7 @@ ruleset s : slot_t do
   begin
     slots[s].phase := Remap;
     if !RELEASE_AFTER_REMAP then
-      hold_busy := false;
-      undefine hold;
+      holds[s] := false;
     end;
   end;
 
@@ -433,10 +427,7 @@ ruleset s : slot_t do
     undefine slots[s].round;
     undefine slots[s].rows;
     undefine slots[s].parity;
-    if held(s) then
-      hold_busy := false;
-      undefine hold;
-    end;
+    holds[s] := false;
   end;
 
   rule "abort completes"
@@ -533,11 +524,12 @@ begin
   errors_left := ERRORS;
   engine_busy := false;
   undefine engine;
-  hold_busy := false;
-  undefine hold;
+  for s : slot_t do
+    holds[s] := false;
+  end;
 end;
 
-invariant "one hold at a time"
+invariant "every page in its hold phases is held"
   forall s : slot_t do
     (slots[s].phase = HoldSettle | slots[s].phase = Drain
      | slots[s].phase = Final | slots[s].phase = FinalWait)
