@@ -29,9 +29,10 @@ A page from descriptor to remap
 1. **Descriptor.** Software writes the host page tag (28 bits, host address bits 39:12) and the source and
    destination frames (36 bits each), and pushes them into the descriptor queue, which holds 128.
 2. **Slot.** While CTRL[0] is set, the queue head goes to the lowest free slot. The slot table loads the
-   frames, the snoop match loads the tag, and the page is live from the next cycle. From then on every host
+   frames, the snoop match loads the tag, and the page is live from the next cycle. The head waits while a
+   slot that is not free holds its page or one of its frames (see `Descriptor order`_). From then on every host
    write to the page marks its line.
-3. **Settle.** The first pass waits SETTLE cycles (64 after reset, never fewer than 8). A write accepted just
+3. **Settle.** The first pass waits SETTLE cycles (64 after reset, never fewer than SETTLE_MIN). A write accepted just
    before the page went live was not marked, so it must have committed in the fabric before we read its line.
 4. **First pass.** Round 0 copies all 64 lines, one every four cycles, which takes 256 cycles when the engine
    is free. Marks of this round go to the rows of the slot's current parity.
@@ -54,7 +55,9 @@ longest delay from accepting a host write to committing it, and integration must
 Quiesce
 ~~~~~~~
 
-Quiesce runs for one page at a time, the first to ask in the scheduler's order.
+Quiesce runs for up to HOLDS pages at once (4 in this block), each in a context of its own with the held
+tag, the slot, a settle timer and the drain and remap state. A slot that asks for quiesce takes the first
+free context.
 
 1. **Hold.** Both snoop ports switch to checked acceptance (see `Scheduler and hold rate`_), and writes to
    the held page wait at the port.
@@ -73,7 +76,11 @@ Quiesce runs for one page at a time, the first to ask in the scheduler's order.
 
 A hold therefore lasts about SETTLE, plus four cycles for each final line, plus one read and write latency of
 the fabric. With SETTLE at 64, three final lines and a fabric round trip of 150 cycles, that is about
-64 + 12 + 150 = 226 cycles, or 205 ns.
+64 + 12 + 150 = 226 cycles, or 205 ns. With SETTLE at 300, eight final lines and a round trip of 600 cycles,
+which the copy buffer allows, it is 300 + 32 + 600 = 932 cycles.
+
+The final copies of the held pages share the engine, one at a time, and their remaps share the remap port,
+one at a time. Each context releases its own hold in the cycle after its own remap handshake.
 
 Abort
 ~~~~~
@@ -85,6 +92,31 @@ the response code. The slot stays allocated until its counters reach zero (desig
 aborted slot that still return free their buffer entries without a write, lines not yet written are dropped,
 and later errors of the slot are ignored. Only then can a new page take the slot, so none of the old page's
 responses can reach it.
+
+Descriptor order
+~~~~~~~~~~~~~~~~
+
+Software may queue moves that depend on each other, such as page P from frame F1 to F2 and then back to F1.
+Run side by side, the second would read F2 before the first has filled it and write F1 while F1 is still
+P's live frame, and a host write to P would match two tags of which only one is marked. So the queue head
+is assigned only when no slot that is not free holds its page, or a source or destination frame equal to
+its source or destination frame. The head waits otherwise, and so does every descriptor behind it.
+
+The check walks the slots one a cycle, reading each slot's state, tag and frames through registered
+multiplexers, and compares them with the head in the next cycle. The head is assigned after a whole sweep
+without a conflict. Only an assignment can make a free slot busy, and an assignment starts a new sweep, so
+a sweep never misses a slot. Assignments are therefore at least SLOTS cycles apart, far less than the 256
+cycles that each page takes in the engine.
+
+Settle interval and the fabric
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine drains its own reads and writes by counter, but it has no view of when the fabric commits a host
+write. Every use of SETTLE assumes that a host write accepted at a snoop port has committed SETTLE cycles
+later. The requirements give only a lower bound for the commit (after the mark, five cycles), so the upper
+bound must come from the fabric's specification at integration. The block takes it as the parameter
+SETTLE_MIN and never lets the settle interval act shorter, whatever software writes. A fabric that has no
+such bound would need commit indications at the snoop ports, which this block does not have.
 
 Units
 -----
@@ -260,26 +292,31 @@ then in flight, and two copies of one line never are, because of the round barri
 Scheduler and hold rate
 -----------------------
 
-The engine serves one slot's round at a time, chosen by priority. The held slot's final copy comes first,
+The engine serves one slot's round at a time, chosen by priority. Final copies of held slots come first,
 then the slot that has waited longest past its round barrier or its first settle. Other slots fill the
 barrier and settle waits. A round-robin over the slots does not work (design review R3). With 64 slots each
 would get one line every 64 x 4 = 256 cycles, a first pass would take 64 x 256 = 16,384 cycles, a page
 written once every 256 cycles would never converge, and a final copy would hold writes for about 15 us.
 
-Only one page is held at a time (design review R4). Ready must come from a flop and a held write can only be
-refused before it is accepted, so during a hold both ports use checked acceptance. Ready is low in the cycle
-a request is first presented, the request (stable while not accepted) is compared at the pins with the held
-tag, and ready rises in the next cycle unless it hits. Writes to other pages then pass at one every two
-cycles on each port, and outside holds at one a cycle. If several pages were held at once, checked
-acceptance would never end, and a write to any held page would block its port for about a thousand cycles.
+Ready must come from a flop and a held write can only be refused before it is accepted, so during a hold
+both ports use checked acceptance. Ready is low in the cycle a request is first presented, the request
+(stable while not accepted) is compared at the pins with every held tag, and ready rises in the next cycle
+unless it hits. Writes to other pages then pass at one every two cycles on each port, and outside holds at
+one a cycle.
 
-Since holds are taken one at a time, pages finish at most one per hold. A page with r lines re-copied or
-finally copied keeps the engine busy for 4 x (64 + r) cycles, so the sustained rate of one line every four
-cycles needs holds no longer than that. With SETTLE at 64 and three re-copied and three final lines, a hold
-of about 80 cycles plus the fabric round trip must fit in 4 x 70 = 280 cycles, which leaves about 200
-cycles (180 ns) for the fabric's read plus write latency. At such a rate the ports spend most cycles in
-checked acceptance. With the 226-cycle hold of the quiesce example, that is 226 of every 280 cycles, and each
-port can take about 0.6 host writes a cycle on average. The workload run measures both figures.
+Up to HOLDS pages are held at once. With one hold at a time, pages would finish at most one per hold. A page
+with r lines re-copied or finally copied keeps the engine busy for 4 x (64 + r) cycles, so the sustained
+rate would need holds no longer than that. The hold of 932 cycles in the quiesce example against a page of
+64 + 16 + 8 = 88 lines (352 cycles) would give 932 / 88 = 10.6 cycles a line, and more slots would not
+help. With HOLDS pages held, a hold of T cycles keeps the engine busy while T is at most HOLDS x 4 x (64 + r).
+Every page takes at least 256 cycles, so HOLDS = 4 covers any hold up to 1,024 cycles, which is about the
+read plus write latency that the copy buffer covers, plus a short SETTLE. Each context costs about 90 flops
+and a 28-bit compare at each port.
+
+Holding several pages does not lower the snoop rate further. At the sustained rate some page is held
+in most cycles even with one context (the design review's R4 found the same), so the ports are in checked
+acceptance most of the time either way, at one write every two cycles. A write to a held page blocks its
+port until that page's remap, about one hold time. The workload runs measure both figures.
 
 Clocks, resets and modes
 ------------------------
