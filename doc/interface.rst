@@ -417,9 +417,9 @@ Core reset alone (``rst_n`` low):
 AXI4-Lite reset alone (``lite_rst_n`` low):
 
 - The slave ends the transfer in progress: BVALID, RVALID and the READY outputs go low, and the response is
-  not given. A register access that had reached the core still completes there, and the core drops its
-  response, so that no response of a transfer from before the reset can answer a later one.
-- After the release, AWREADY, WREADY and ARREADY stay low until the core has dropped any such response.
+  not given. A register access that had reached the core still completes there, but its response is
+  dropped, so no response of a transfer from before the reset answers a later one. The first transfer
+  after the release gets its own response.
 - ``irq`` is low.
 - The engine, the queue and the core registers keep running.
 

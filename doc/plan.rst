@@ -339,6 +339,14 @@ response until the lite side has seen it. Without this, a one-lite-cycle push st
 core edges and queue the descriptor twice, and a one-core-cycle response could fall between lite edges and
 never raise RVALID.
 
+A lite reset alone cannot leave a stale response behind. The lite side flips its command toggle at the
+handshake, and the core carries the command out in the core cycle after that lite edge, before the reset
+can act at the next one, so no command is ever pending across a lite edge. The core's response flops hold
+only the answer to the last toggle. While the lite side is in reset it copies the core's toggle into its own
+at every edge, so after the release the two toggles match, no command is pending and the response flops
+are not read until the next command has overwritten them. The first transfer after the release is taken
+within three lite cycles, as on every port.
+
 Every lite_clk port is driven and captured by lite_clk flops only, irq included (design review R9). An irq
 launched by a core flop at 0.909 ns would have to meet the 910 ps output delay before the lite edge at
 1.818 ns, which leaves about -1 ps before clock-to-output and uncertainty, and about -0.12 ns of slack at
