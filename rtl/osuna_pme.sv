@@ -1,7 +1,9 @@
 // OSUNA-PME top: page migration engine of the CXL tiered-memory expander
 
 module osuna_pme #(
-  parameter int SLOTS = 45
+  parameter int SLOTS      = 45,
+  parameter int HOLDS      = 4,
+  parameter int SETTLE_MIN = 8
 ) (
   // clocks and resets
   input  logic         clk,
@@ -456,7 +458,9 @@ module osuna_pme #(
   );
 
   pme_regs #(
-    .SLOTS (SLOTS)
+    .SLOTS      (SLOTS),
+    .HOLDS      (HOLDS),
+    .SETTLE_MIN (SETTLE_MIN)
   ) u_regs (
     .clk             (clk),
     .rst             (rst),

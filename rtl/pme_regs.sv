@@ -6,7 +6,9 @@
 // FIFO, the page counters and the interrupt status.
 
 module pme_regs #(
-  parameter int SLOTS = 64
+  parameter int SLOTS      = 64,
+  parameter int HOLDS      = 4,
+  parameter int SETTLE_MIN = 8
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -55,6 +57,9 @@ module pme_regs #(
   localparam int          QUEUE_DEPTH = 128;
   localparam int          FIFO_DEPTH  = 8;
 
+  localparam logic [15:0] SETTLE_FLOOR = 16'(SETTLE_MIN);
+  localparam logic [15:0] SETTLE_RESET = SETTLE_MIN > 64 ? 16'(SETTLE_MIN) : 16'd64;
+
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
@@ -66,6 +71,7 @@ module pme_regs #(
   localparam logic [11:0] REG_SETTLE        = 12'h00C;
   localparam logic [11:0] REG_THRESHOLD     = 12'h010;
   localparam logic [11:0] REG_ROUND_LIMIT   = 12'h014;
+  localparam logic [11:0] REG_SETTLE_MIN    = 12'h018;
   localparam logic [11:0] REG_DESC_TAG      = 12'h020;
   localparam logic [11:0] REG_DESC_SRC_LO   = 12'h024;
   localparam logic [11:0] REG_DESC_SRC_HI   = 12'h028;
@@ -141,6 +147,11 @@ module pme_regs #(
   logic [1:0]  response;
   logic        unused_byte_offset;
 
+  // parameter range
+  if (SETTLE_MIN < 8 || SETTLE_MIN > 65535) begin : g_settle_min_range
+    $error("SETTLE_MIN is %0d, outside 8 to 65535", SETTLE_MIN);
+  end
+
   // The lite side changes its flops only at lite edges, which are every second
   // core edge. A command is therefore taken only in the core cycle after a lite
   // edge, and the lite side reads our answer at the very next edge.
@@ -202,7 +213,7 @@ module pme_regs #(
         read_data = BLOCK_ID;
       end
       REG_CONFIG[11:2]: begin
-        read_data = {16'd0, 8'(QUEUE_DEPTH), 8'(SLOTS)};
+        read_data = {12'd0, 4'(HOLDS), 8'(QUEUE_DEPTH), 8'(SLOTS)};
       end
       REG_CTRL[11:2]: begin
         select_ctrl = 1'b1;
@@ -219,6 +230,9 @@ module pme_regs #(
       REG_ROUND_LIMIT[11:2]: begin
         select_round_limit = 1'b1;
         read_data          = {28'd0, round_limit_q};
+      end
+      REG_SETTLE_MIN[11:2]: begin
+        read_data = {16'd0, SETTLE_FLOOR};
       end
       REG_DESC_TAG[11:2]: begin
         select_desc_tag = 1'b1;
@@ -293,7 +307,7 @@ module pme_regs #(
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_q         <= 1'b0;
-      settle_q         <= 16'd64;
+      settle_q         <= SETTLE_RESET;
       threshold_q      <= 7'd4;
       round_limit_q    <= 4'd4;
       desc_tag_q       <= '0;
@@ -334,12 +348,13 @@ module pme_regs #(
     end
   end
 
-  // configuration outputs, settle clamped to at least 8
+  // The settle interval never drops below SETTLE_MIN, the fabric's longest commit time of a host write.
+  // A shorter one lets a copy read a line before an earlier host write to it has landed.
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_settle_q <= 16'd64;
-    end else if (settle_q < 16'd8) begin
-      cfg_settle_q <= 16'd8;
+      cfg_settle_q <= SETTLE_RESET;
+    end else if (settle_q < SETTLE_FLOOR) begin
+      cfg_settle_q <= SETTLE_FLOOR;
     end else begin
       cfg_settle_q <= settle_q;
     end
