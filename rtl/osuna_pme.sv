@@ -1,7 +1,8 @@
 // OSUNA-PME top: page migration engine of the CXL tiered-memory expander
 
 module osuna_pme #(
-  parameter int SLOTS = 45
+  parameter int SLOTS = 45,
+  parameter int HOLDS = 4
 ) (
   // clocks and resets
   input  logic         clk,
@@ -194,18 +195,23 @@ module osuna_pme #(
   logic [1:0]       error_resp;
 
   // quiesce
-  logic        quiesce_start;
-  logic [5:0]  quiesce_slot;
-  logic        quiesce_busy;
-  logic        hold_next;
-  logic [27:0] held_tag;
-  logic        final_request;
-  logic [5:0]  final_slot;
-  logic        final_start;
-  logic        final_done;
-  logic [35:0] final_dst_frame;
-  logic        remap_done;
-  logic [5:0]  remap_slot;
+  logic                   quiesce_start;
+  logic [5:0]             quiesce_slot;
+  logic                   quiesce_full;
+  logic [HOLDS-1:0]       hold_next;
+  logic [HOLDS-1:0][27:0] held_tag;
+  logic                   final_request;
+  logic [5:0]             final_slot;
+  logic                   final_start;
+  logic                   final_done;
+  logic [5:0]             final_done_slot;
+  logic                   remap_done;
+  logic [5:0]             remap_slot;
+  logic                   remap_allow;
+  logic                   remap_read;
+  logic [5:0]             remap_read_slot;
+  logic                   remap_read_valid;
+  logic [35:0]            remap_read_frame;
 
   // status and completion records
   logic [6:0]  slots_in_use;
@@ -229,7 +235,8 @@ module osuna_pme #(
   logic [1:0]  irq_pending;
 
   pme_snoop_match #(
-    .SLOTS (SLOTS)
+    .SLOTS (SLOTS),
+    .HOLDS (HOLDS)
   ) u_snoop (
     .clk           (clk),
     .rst           (rst),
@@ -298,6 +305,7 @@ module osuna_pme #(
     .cfg_round_limit    (cfg_round_limit),
     .pop_valid          (pop_valid),
     .pop_ready          (pop_ready),
+    .pop_tag            (pop_tag),
     .pop_src_frame      (pop_src_frame),
     .pop_dst_frame      (pop_dst_frame),
     .assign_valid       (assign_valid),
@@ -341,14 +349,19 @@ module osuna_pme #(
     .error_resp         (error_resp),
     .quiesce_start      (quiesce_start),
     .quiesce_slot       (quiesce_slot),
-    .quiesce_busy       (quiesce_busy),
+    .quiesce_full       (quiesce_full),
     .final_request      (final_request),
     .final_slot         (final_slot),
     .final_start        (final_start),
     .final_done         (final_done),
-    .final_dst_frame    (final_dst_frame),
+    .final_done_slot    (final_done_slot),
     .remap_done         (remap_done),
     .remap_slot         (remap_slot),
+    .remap_allow        (remap_allow),
+    .remap_read         (remap_read),
+    .remap_read_slot    (remap_read_slot),
+    .remap_read_valid   (remap_read_valid),
+    .remap_read_frame   (remap_read_frame),
     .slots_in_use       (slots_in_use),
     .done_valid         (done_valid),
     .done_ready         (done_ready),
@@ -358,30 +371,36 @@ module osuna_pme #(
   );
 
   pme_quiesce #(
-    .SLOTS (SLOTS)
+    .SLOTS (SLOTS),
+    .HOLDS (HOLDS)
   ) u_quiesce (
-    .clk             (clk),
-    .rst             (rst),
-    .cfg_settle      (cfg_settle),
-    .start           (quiesce_start),
-    .start_slot      (quiesce_slot),
-    .busy            (quiesce_busy),
-    .tag_read_data   (tag_read_data),
-    .hold_next       (hold_next),
-    .held_tag        (held_tag),
-    .slot_idle       (slot_idle),
-    .error_valid     (error_valid),
-    .error_slot      (error_slot),
-    .final_request   (final_request),
-    .final_slot      (final_slot),
-    .final_start     (final_start),
-    .final_done      (final_done),
-    .final_dst_frame (final_dst_frame),
-    .remap_valid     (remap_valid),
-    .remap_ready     (remap_ready),
-    .remap_data      (remap_data),
-    .remap_done      (remap_done),
-    .remap_slot      (remap_slot)
+    .clk              (clk),
+    .rst              (rst),
+    .cfg_settle       (cfg_settle),
+    .start            (quiesce_start),
+    .start_slot       (quiesce_slot),
+    .full             (quiesce_full),
+    .tag_read_data    (tag_read_data),
+    .hold_next        (hold_next),
+    .held_tag         (held_tag),
+    .slot_idle        (slot_idle),
+    .error_valid      (error_valid),
+    .error_slot       (error_slot),
+    .final_request    (final_request),
+    .final_slot       (final_slot),
+    .final_start      (final_start),
+    .final_done       (final_done),
+    .final_done_slot  (final_done_slot),
+    .remap_valid      (remap_valid),
+    .remap_ready      (remap_ready),
+    .remap_data       (remap_data),
+    .remap_done       (remap_done),
+    .remap_slot       (remap_slot),
+    .remap_allow      (remap_allow),
+    .remap_read       (remap_read),
+    .remap_read_slot  (remap_read_slot),
+    .remap_read_valid (remap_read_valid),
+    .remap_read_frame (remap_read_frame)
   );
 
   pme_copy #(

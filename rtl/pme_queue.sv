@@ -3,7 +3,8 @@
 // registers and written in the next two cycles, since writes have priority at
 // the macro port, so pushes must come at least three cycles apart (the register
 // file sends at most one per AXI4-Lite transfer). The head descriptor is read
-// ahead into registers, so the pop side sees flops only.
+// ahead into registers, so the pop side sees flops only, and they do not change
+// until the head is popped.
 
 module pme_queue (
   input  logic        clk,

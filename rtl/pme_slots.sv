@@ -1,11 +1,12 @@
 // Slot table and scheduler
 //
-// Each slot holds one page from assignment to its completion record, with a settle deadline that a
-// scan checks for eight slots a cycle. The same scan finds slots past their round barrier, whose
-// rows are then counted to choose between another round and the final copy, as well as finished
-// slots and slots waiting for the hold. Rounds are issued one at a time from a FIFO of slot numbers
-// in barrier order, the next round being prepared while the current one issues, and a final copy
-// preempts a round, which later resumes from its next line.
+// The queue head goes to the lowest free slot once a walk over the slots, one a cycle, has found no
+// slot in use with its tag or either of its frames. Each slot holds one page from assignment to its
+// completion record, with a settle deadline that a scan checks for eight slots a cycle. The same scan
+// finds slots past their round barrier, whose rows are then counted to choose between another round
+// and the final copy, as well as finished slots and slots waiting for a hold. Rounds are issued one
+// at a time from a FIFO of slot numbers in barrier order, the next round being prepared while the
+// current one issues, and a final copy preempts a round, which later resumes from its next line.
 
 module pme_slots #(
   parameter int SLOTS = 64
@@ -23,6 +24,7 @@ module pme_slots #(
   // descriptor queue
   input  logic                   pop_valid,
   output logic                   pop_ready,
+  input  logic [27:0]            pop_tag,
   input  logic [35:0]            pop_src_frame,
   input  logic [35:0]            pop_dst_frame,
 
@@ -74,14 +76,19 @@ module pme_slots #(
   // quiesce
   output logic                   quiesce_start,
   output logic [5:0]             quiesce_slot,
-  input  logic                   quiesce_busy,
+  input  logic                   quiesce_full,
   input  logic                   final_request,
   input  logic [5:0]             final_slot,
   output logic                   final_start,
   output logic                   final_done,
-  output logic [35:0]            final_dst_frame,
+  output logic [5:0]             final_done_slot,
   input  logic                   remap_done,
   input  logic [5:0]             remap_slot,
+  output logic                   remap_allow,
+  input  logic                   remap_read,
+  input  logic [5:0]             remap_read_slot,
+  output logic                   remap_read_valid,
+  output logic [35:0]            remap_read_frame,
 
   // status and completion records
   output logic [6:0]             slots_in_use,
@@ -184,7 +191,6 @@ module pme_slots #(
   logic [7:0][2:0] free_low_group_q;
   logic            free_any_q;
   logic [5:0]      free_slot_q;
-  logic [1:0]      assign_holdoff_q;
   logic            assign_fire;
 
   always_ff @(posedge clk) begin
@@ -217,18 +223,11 @@ module pme_slots #(
     end
   end
 
-  // The pick above trails the table by two cycles, so assignments are kept three cycles apart.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      assign_holdoff_q <= '0;
-    end else if (assign_fire) begin
-      assign_holdoff_q <= 2'd2;
-    end else if (assign_holdoff_q != 0) begin
-      assign_holdoff_q <= assign_holdoff_q - 1'b1;
-    end
-  end
+  // The pick above trails the table by two cycles. The walk below restarts on each assignment and
+  // takes SLOTS cycles or more, which keeps assignments far enough apart.
+  logic [6:0] walk_count_q;
 
-  assign pop_ready    = cfg_enable && free_any_q && assign_holdoff_q == 0;
+  assign pop_ready    = cfg_enable && free_any_q && walk_count_q == 7'(SLOTS);
   assign assign_fire  = pop_valid && pop_ready;
   assign assign_valid = assign_fire;
   assign assign_slot  = free_slot_q;
@@ -253,6 +252,49 @@ module pme_slots #(
 
     assign src_frame[s] = src_q;
     assign dst_frame[s] = dst_q;
+  end
+
+  // assignment walk, one slot a cycle
+  // Each step reads one slot's state and frames on the frame port below and its tag on the snoop
+  // match's read port, and compares them with the head in the next cycle. SLOTS clean steps in a row
+  // clear the head. A free slot becomes busy only by an assignment, which restarts the walk and drops
+  // the step whose read came before it, so no slot passed earlier can turn into a conflict.
+  logic        tag_port_taken;
+  logic        frame_port_taken;
+  logic [5:0]  walk_index_q;
+  logic        walk_read_q;
+  logic        walk_step_q;
+  logic        walk_busy_q;
+  logic [35:0] walk_src_q;
+  logic [35:0] walk_dst_q;
+  logic        walk_conflict;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_index_q <= '0;
+      walk_read_q  <= 1'b0;
+      walk_step_q  <= 1'b0;
+    end else begin
+      walk_read_q <= !tag_port_taken && !frame_port_taken;
+      walk_step_q <= walk_read_q && !assign_fire;
+      if (!tag_port_taken && !frame_port_taken) begin
+        walk_index_q <= walk_index_q == 6'(SLOTS - 1) ? '0 : walk_index_q + 1'b1;
+      end
+    end
+  end
+
+  assign walk_conflict = walk_busy_q && (tag_read_data == pop_tag
+                                         || walk_src_q == pop_src_frame || walk_src_q == pop_dst_frame
+                                         || walk_dst_q == pop_src_frame || walk_dst_q == pop_dst_frame);
+
+  always_ff @(posedge clk) begin
+    if (rst || !pop_valid || assign_fire) begin
+      walk_count_q <= '0;
+    end else if (walk_step_q && walk_conflict) begin
+      walk_count_q <= '0;
+    end else if (walk_step_q && walk_count_q != 7'(SLOTS)) begin
+      walk_count_q <= walk_count_q + 1'b1;
+    end
   end
 
   // scan stage A: eight slots a cycle, deadline and candidate
@@ -363,7 +405,7 @@ module pme_slots #(
         end
         default: begin
           expect_state = S_HOLD_WAIT;
-          resource     = !quiesce_busy && !quiesce_start_q;
+          resource     = !quiesce_full && !quiesce_start_q;
         end
       endcase
       act_ok[i] = cand_valid_q[i] && state_pad[s] == expect_state && resource
@@ -648,19 +690,65 @@ module pme_slots #(
     end
   end
 
-  // frames of the current round
+  // frame port
+  // The frames of a round are read once, in the cycle after its row swap, and held for the copy
+  // engine, which takes them with each line command. A remap's destination frame is read on request
+  // in a cycle without a row swap and returned two cycles later. The walk has the port otherwise.
+  logic [5:0]  frame_read_slot;
+  logic        frame_load_q;
+  logic        remap_pending_q;
+  logic        remap_serve;
+  logic [1:0]  remap_served_q;
+  logic [35:0] frame_src;
+  logic [35:0] frame_dst;
+
+  assign remap_serve      = remap_pending_q && !row_swap;
+  assign frame_port_taken = row_swap || remap_serve;
+
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (cur_slot_q == 6'(s)) begin
-        cmd_src_frame <= src_frame[s];
-        cmd_dst_frame <= dst_frame[s];
-      end
+    if (rst) begin
+      frame_load_q    <= 1'b0;
+      remap_pending_q <= 1'b0;
+      remap_served_q  <= '0;
+    end else begin
+      frame_load_q    <= row_swap;
+      remap_pending_q <= remap_read || (remap_pending_q && !remap_serve);
+      remap_served_q  <= {remap_served_q[0], remap_serve};
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (row_swap) begin
+      frame_read_slot <= next_slot_q;
+    end else if (remap_serve) begin
+      frame_read_slot <= remap_read_slot;
+    end else begin
+      frame_read_slot <= walk_index_q;
+    end
+  end
+
+  assign frame_src = src_frame[frame_read_slot];
+  assign frame_dst = dst_frame[frame_read_slot];
+
+  always_ff @(posedge clk) begin
+    if (frame_load_q) begin
+      cmd_src_frame <= frame_src;
+      cmd_dst_frame <= frame_dst;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_busy_q <= state_q[frame_read_slot] != S_FREE;
+    walk_src_q  <= frame_src;
+    walk_dst_q  <= frame_dst;
+  end
+
+  assign remap_read_valid = remap_served_q[1];
+  assign remap_read_frame = walk_dst_q;
+
   assign cmd_slot        = cur_slot_q;
   assign cmd_line        = line_index;
-  assign final_dst_frame = cmd_dst_frame;
+  assign final_done_slot = cur_slot_q;
 
   // bitmap row reads: the next round's rows first, then counts
   always_ff @(posedge clk) begin
@@ -711,7 +799,8 @@ module pme_slots #(
   logic [1:0] record_stage_q;
   logic [5:0] record_slot_q;
 
-  assign record_fire = done_valid && done_ready;
+  assign record_fire    = done_valid && done_ready;
+  assign tag_port_taken = act_valid && (act_action == A_RECORD || act_action == A_HOLD);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -735,9 +824,12 @@ module pme_slots #(
     end
   end
 
+  // The tag port serves the walk in every cycle that a hold or a record does not take it.
   always_ff @(posedge clk) begin
-    if (act_valid && (act_action == A_RECORD || act_action == A_HOLD)) begin
+    if (tag_port_taken) begin
       tag_read_slot <= act_slot;
+    end else begin
+      tag_read_slot <= walk_index_q;
     end
     if (act_valid && act_action == A_HOLD) begin
       quiesce_slot <= act_slot;
@@ -753,6 +845,25 @@ module pme_slots #(
   end
 
   assign quiesce_start = quiesce_start_q;
+
+  // remapped pages whose records are not yet taken
+  // Records of remapped pages leave in remap order, so the next remap is offered only once the scan
+  // has taken the record of the one before. While the completion FIFO is full the remaps go on
+  // regardless, so that no hold waits for software to read COMPLETE.
+  logic [6:0] remapped_q;
+  logic       remapped_taken_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      remapped_taken_q <= 1'b0;
+      remapped_q       <= '0;
+    end else begin
+      remapped_taken_q <= act_valid && act_action == A_RECORD && !cand_aborted_q[act_index];
+      remapped_q       <= remapped_q + 7'(remap_done) - 7'(remapped_taken_q);
+    end
+  end
+
+  assign remap_allow = (remapped_q == 0 && !remap_done) || !done_ready;
 
   // slot state
   always_ff @(posedge clk) begin

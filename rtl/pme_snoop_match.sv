@@ -1,40 +1,41 @@
 // Snoop match: page tags of the slots against both host write-request ports
 //
 // An accepted request is registered (cycle 0), compared against every live tag (cycle 1) and
-// encoded into slot, line and round parity (cycle 2), and the bitmap writes it in cycle 3. While a
+// encoded into slot, line and round parity (cycle 2), and the bitmap writes it in cycle 3. While any
 // page is held, ready comes from a flop that rises only after the request at the pins has been
-// compared with the held tag, so a write to the held page is refused before it is accepted.
+// compared with every held tag, so a write to a held page is refused before it is accepted.
 
 module pme_snoop_match #(
-  parameter int SLOTS = 64
+  parameter int SLOTS = 64,
+  parameter int HOLDS = 4
 ) (
-  input  logic                 clk,
-  input  logic                 rst,
-  input  logic                 scan_en,
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
 
   // host write-request channels
-  input  logic [1:0]           snoop_valid,
-  output logic [1:0]           snoop_ready,
-  input  logic [1:0][63:0]     snoop_req,
+  input  logic [1:0]             snoop_valid,
+  output logic [1:0]             snoop_ready,
+  input  logic [1:0][63:0]       snoop_req,
 
   // slot table
-  input  logic                 assign_valid,
-  input  logic [5:0]           assign_slot,
-  input  logic [27:0]          assign_tag,
-  input  logic [SLOTS-1:0]     live,
-  input  logic [SLOTS-1:0]     parity,
-  input  logic [5:0]           tag_read_slot,
-  output logic [27:0]          tag_read_data,
+  input  logic                   assign_valid,
+  input  logic [5:0]             assign_slot,
+  input  logic [27:0]            assign_tag,
+  input  logic [SLOTS-1:0]       live,
+  input  logic [SLOTS-1:0]       parity,
+  input  logic [5:0]             tag_read_slot,
+  output logic [27:0]            tag_read_data,
 
-  // hold
-  input  logic                 hold_next,
-  input  logic [27:0]          held_tag,
+  // holds
+  input  logic [HOLDS-1:0]       hold_next,
+  input  logic [HOLDS-1:0][27:0] held_tag,
 
   // marks to the bitmap
-  output logic [1:0]           mark_valid,
-  output logic [1:0][5:0]      mark_slot,
-  output logic [1:0][5:0]      mark_line,
-  output logic [1:0]           mark_parity
+  output logic [1:0]             mark_valid,
+  output logic [1:0][5:0]        mark_slot,
+  output logic [1:0][5:0]        mark_line,
+  output logic [1:0]             mark_parity
 );
 
   // page tags, written only on assignment
@@ -58,7 +59,7 @@ module pme_snoop_match #(
     assign tags[s] = tag_q;
   end
 
-  // tag read for the hold and the completion records
+  // tag read for the holds, the completion records and the assignment check
   logic [27:0] tag_read_next;
 
   always_comb begin
@@ -74,13 +75,18 @@ module pme_snoop_match #(
     tag_read_data <= tag_read_next;
   end
 
-  // ready, with checked acceptance during a hold
+  // ready, with checked acceptance while any page is held
+  logic [1:0] held_hit;
   logic [1:0] ready_next;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      if (hold_next) begin
-        ready_next[p] = snoop_valid[p] && !snoop_ready[p] && snoop_req[p][39:12] != held_tag;
+      held_hit[p] = 1'b0;
+      for (int h = 0; h < HOLDS; h++) begin
+        held_hit[p] = held_hit[p] || (hold_next[h] && snoop_req[p][39:12] == held_tag[h]);
+      end
+      if (|hold_next) begin
+        ready_next[p] = snoop_valid[p] && !snoop_ready[p] && !held_hit[p];
       end else begin
         ready_next[p] = 1'b1;
       end
@@ -136,8 +142,9 @@ module pme_snoop_match #(
   end
 
   // cycle 2: encode slot and parity
-  // A page sits in one slot only, so the hit vector is one-hot and an OR of the slot numbers
-  // encodes it without a priority chain.
+  // No descriptor is assigned while another slot that is not free has its tag, so a page sits in one
+  // slot only, the hit vector is one-hot and an OR of the slot numbers encodes it without a priority
+  // chain.
   logic [1:0][5:0] encode_slot;
   logic [1:0]      encode_parity;
 
