@@ -74,7 +74,11 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=registers",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=long_latency",
+      "+test=dependent",
+      "+test=settle_floor",
+      "+test=lite_reset"
     ]
   },
   "spec": "doc/plan.rst",
