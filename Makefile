@@ -6,7 +6,7 @@ include tools/tools.mk
 # Each reads and writes $(BUILD_DIR) under the stage names 1_synth.v, 2_floorplan.odb, 3_pdn.odb,
 # 4_place.odb (with 4_place.def and 4_place.v), ... up to 6_final.def and 6_final.gds.
 TOP := osuna_pme
-TOP_PARAMETERS := SLOTS=45
+TOP_PARAMETERS := SLOTS=43
 BUILD_DIR := build/$(TOP)
 NETLIST := $(BUILD_DIR)/1_synth.v
 SDC_FUNC := constraints/func.sdc

@@ -401,7 +401,10 @@ Resets
 ------
 
 Each reset is asserted asynchronously at its pin and released through a synchronizer, so it acts two or
-three cycles of its own clock after the pin changes.
+three cycles of its own clock after the pin changes. A reset must stay low at its pin across at least
+three rising edges of its own clock. A shorter pulse still resets the block, but it acts in the cycles after
+the pin is high again. A response of a transfer cut by it can then appear in the first cycle after the
+release, and a transfer taken in that cycle can be lost with the reset.
 
 Core reset alone (``rst_n`` low):
 

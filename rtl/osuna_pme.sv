@@ -1,7 +1,7 @@
 // OSUNA-PME top: page migration engine of the CXL tiered-memory expander
 
 module osuna_pme #(
-  parameter int SLOTS      = 45,
+  parameter int SLOTS      = 43,
   parameter int HOLDS      = 4,
   parameter int SETTLE_MIN = 8
 ) (
