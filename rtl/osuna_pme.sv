@@ -173,6 +173,7 @@ module osuna_pme #(
   logic             line_valid;
   logic             line_empty;
   logic             line_last;
+  logic [2:0]       line_count;
   logic [5:0]       line_index;
   logic             line_take;
 
@@ -290,6 +291,7 @@ module osuna_pme #(
     .line_valid         (line_valid),
     .line_empty         (line_empty),
     .line_last          (line_last),
+    .line_count         (line_count),
     .line_index         (line_index),
     .line_take          (line_take)
   );
@@ -335,6 +337,7 @@ module osuna_pme #(
     .line_valid         (line_valid),
     .line_empty         (line_empty),
     .line_last          (line_last),
+    .line_count         (line_count),
     .line_index         (line_index),
     .line_take          (line_take),
     .cmd_valid          (cmd_valid),

@@ -46,6 +46,7 @@ module pme_bitmap #(
   output logic               line_valid,
   output logic               line_empty,
   output logic               line_last,
+  output logic [2:0]         line_count,
   output logic [5:0]         line_index,
   input  logic               line_take
 );
@@ -321,9 +322,21 @@ module pme_bitmap #(
   logic [7:0]      group_any_q;
   logic [7:0]      group_many_q;
   logic [7:0][2:0] group_low_q;
+  logic [7:0][1:0] group_count_q;
+  logic [7:0][3:0] group_ones;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_ones[g] = '0;
+      for (int i = 0; i < 8; i++) begin
+        group_ones[g] = group_ones[g] + 4'(row_q[8 * g + i]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 8; g++) begin
+      group_count_q[g] <= group_ones[g] > 4'd3 ? 2'd3 : 2'(group_ones[g]);
       group_any_q[g]  <= |row_q[8 * g +: 8];
       group_many_q[g] <= |(row_q[8 * g +: 8] & (row_q[8 * g +: 8] - 8'd1));
       group_low_q[g]  <= '0;
@@ -336,9 +349,11 @@ module pme_bitmap #(
   end
 
   // find-first-set, stage 2 across bytes
-  logic line_any_q;
-  logic line_last_q;
-  logic first_many;
+  logic       line_any_q;
+  logic       line_last_q;
+  logic [2:0] line_count_q;
+  logic       first_many;
+  logic [4:0] count_sum;
 
   always_comb begin
     first_many = 1'b0;
@@ -349,7 +364,16 @@ module pme_bitmap #(
     end
   end
 
+  // lines left, up to four
+  always_comb begin
+    count_sum = '0;
+    for (int g = 0; g < 8; g++) begin
+      count_sum = count_sum + 5'(group_count_q[g]);
+    end
+  end
+
   always_ff @(posedge clk) begin
+    line_count_q <= count_sum > 5'd4 ? 3'd4 : 3'(count_sum);
     line_any_q  <= |group_any_q;
     line_last_q <= (group_any_q & (group_any_q - 8'd1)) == '0 && !first_many;
     line_index  <= '0;
@@ -363,5 +387,6 @@ module pme_bitmap #(
   assign line_valid = settle_q == 0 && line_any_q;
   assign line_empty = settle_q == 0 && !line_any_q;
   assign line_last  = line_last_q;
+  assign line_count = line_count_q;
 
 endmodule

@@ -57,6 +57,7 @@ module pme_slots #(
   input  logic                   line_valid,
   input  logic                   line_empty,
   input  logic                   line_last,
+  input  logic [2:0]             line_count,
   input  logic [5:0]             line_index,
   output logic                   line_take,
 
@@ -529,6 +530,8 @@ module pme_slots #(
   logic       cur_end;
   logic       cur_preempt;
   logic       flip;
+  logic [1:0] quiet_q;
+  logic       switch_ok;
 
   always_comb begin
     next_slot_state  = '0;
@@ -558,10 +561,31 @@ module pme_slots #(
   assign flip         = cur_complete && !cur_final_q;
   assign final_done   = cur_complete && cur_final_q;
   assign cur_preempt  = cur_active_q && !cur_abort_q && !cur_final_q && !cur_complete && !cmd_fire
-                        && next_state_q == N_FULL && next_final_q && !next_abort_q && resume_free;
+                        && next_state_q == N_FULL && next_final_q && !next_abort_q && resume_free
+                        && switch_ok && line_count >= 3'd3;
   assign row_swap     = next_state_q == N_FULL && !next_abort_q && (!cur_active_q || cur_end || cur_preempt);
   assign next_cancel  = next_state_q == N_FULL && !next_abort_q && !row_swap && !next_final_q && final_request
-                        && resume_free;
+                        && resume_free && switch_ok && line_count == 3'd4;
+
+  // A final copy takes over a round, or a prepared round is set aside for one, only where this costs no
+  // issue cycle: in the cycle after a command, whose new row reaches the scanner in time for the next
+  // command, or once the engine has stalled. The line count then still holds the line just taken, or in
+  // a stall the line about to be taken. The round taken over must have two lines to go, since a resume
+  // of one line ends before the round after it is prepared, and the round issuing must have three to go
+  // when a prepared one is set aside, so that it lasts while the final copy is prepared.
+  assign switch_ok = quiet_q == 2'd0 || (quiet_q == 2'd3 && line_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiet_q <= 2'd3;
+    end else begin
+      if (cmd_fire) begin
+        quiet_q <= '0;
+      end else if (quiet_q != 2'd3) begin
+        quiet_q <= quiet_q + 1'b1;
+      end
+    end
+  end
 
   assign resume_push       = cur_preempt || next_cancel;
   assign resume_push_slot  = cur_preempt ? cur_slot_q : next_slot_q;
