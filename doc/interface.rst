@@ -427,7 +427,9 @@ AXI4-Lite reset alone (``lite_rst_n`` low):
 - The engine, the queue and the core registers keep running.
 
 In the first cycle after a reset ends, every port may present a transfer. The port takes it once its
-ready rises, which is within three cycles of its clock.
+ready rises, which is within three cycles of its clock. The AXI4-Lite slave also waits until the core has
+seen a lite edge out of its own reset, so when both resets end together it takes the transfer within four
+lite cycles.
 
 Feedthrough
 -----------

@@ -205,13 +205,18 @@ First synthesis    64     17,174        59,201        run 01, synthesis of 53,85
 Sizing             46                   48,844        run 02
 Sizing             45                   47,248        run 02
 Chosen             45     13,890        47,369        run 03, commit 39df84c, flow's pinned threads
+Resizing           44     14,016        49,045        run 05, hold contexts and order check added
+Resizing           43     13,843        48,518        run 05
+Resizing           42     13,670        46,891        run 05
 =================  =====  ============  ============  ============================================
 
 The first synthesis came to about 4,200 more flops than planned. The copy engine alone holds about 5,000
 (poison, per-slot frame bits and line counters, and the 256-bit data registers), against the plan's 4,000
 for all logic outside the slot table. A slot costs about 535 synthesized and 590 placed cells, so 45 slots
-come nearest 48,000 placed cells. SLOTS is therefore 45, within the range that the architects accept, and
-45 pages can be in flight at once. Copy throughput does not depend on it.
+came nearest 48,000 placed cells, and SLOTS was 45. The four hold contexts and the descriptor order check
+of the second design review then added about 1,700 synthesized cells, and 45 slots would place about
+49,200. Placed again at 42 to 44 slots, 43 comes nearest 48,000, so SLOTS is now 43, within the range that
+the architects accept, and 43 pages can be in flight at once. Copy throughput does not depend on it.
 
 Mark pipeline
 -------------
@@ -312,6 +317,13 @@ help. With HOLDS pages held, a hold of T cycles keeps the engine busy while T is
 Every page takes at least 256 cycles, so HOLDS = 4 covers any hold up to 1,024 cycles, which is about the
 read plus write latency that the copy buffer covers, plus a short SETTLE. Each context costs about 90 flops
 and a 28-bit compare at each port.
+
+A final copy takes over from a round in progress, which resumes from its next line afterwards. The switch
+is made only in the cycle after a read, while the engine's next read slot is still three cycles away, and
+only where the round keeps at least two lines for its resume, since a resume of one line ends before the
+next round can be prepared. A prepared round is set aside for a final copy only while the current round
+has three lines or more to go. Without these rules the long-latency bench run lost 66 cycles in 40 gaps,
+4.01 cycles a line.
 
 Holding several pages does not lower the snoop rate further. At the sustained rate some page is held
 in most cycles even with one context (the design review's R4 found the same), so the ports are in checked
