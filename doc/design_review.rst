@@ -102,3 +102,65 @@ its failing case, its severity, the fix, and the test or run that covers it.
        descriptor west of x 85, where it may reach down to y 97.
      - The floorplan check in CI (no macro overlap, halos kept, every macro 14 um from the core edge or
        flush with it), passing on run 03.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, again with cases worked by hand and nothing run,
+gave four more findings. Each now has a bench run that shows it, and the table gives its outcome on the
+design as it stood and after the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One page is held at a time. A hold lasts SETTLE plus one read and write latency plus four cycles a
+       final line, 300 + 600 + 32 = 932 cycles with figures that the copy buffer allows, while a page of
+       64 + 16 + 8 lines needs only 352 cycles of the engine. Pages then finish one per hold, every slot
+       ends up waiting for quiesce and the engine idles at 932 / 88 = 10.6 cycles a line.
+     - high
+     - Up to HOLDS = 4 pages are held at once, each with its own held tag, settle timer, drain and remap
+       state. The snoop ports compare a presented request with every held tag. Four holds cover a hold of
+       up to 4 x 256 = 1,024 cycles.
+     - Bench run long_latency (SETTLE 300, about 600 cycles of read plus write latency): 9.89 cycles a
+       line with one hold, 4.00 with four (run 05).
+   * - S2
+     - Page P is queued from F1 to F2 and then from F2 back to F1. With two free slots both run together,
+       the second reads F2 before it is filled and writes it into F1, P's live frame, and a host write to
+       P matches two tags of which only one is marked. The same happens when one page leaves F2 while the
+       next descriptor moves another into F2.
+     - high
+     - The queue head is assigned only after a sweep of the slots, one a cycle, finds no busy slot with its
+       page or a frame equal to its source or destination frame. Dependent moves run in push order, and
+       the interface states it.
+     - Bench run dependent: a later move read while the earlier one held its slot, and wrong destination
+       contents, before the fix; pass after it (run 05).
+   * - S3
+     - SETTLE is 300 and a marked host write is held up in the fabric until cycle 400. The engine's
+       counters cover only its own transfers, so the final copy reads the old line, the remap goes out and
+       the write lands in the abandoned frame. The requirements bound the commit only from below.
+     - medium
+     - The fabric's longest commit time becomes the top parameter SETTLE_MIN, readable at 0x018, and
+       SETTLE never acts below it. The value is a figure of the expander's integration, so it stays open
+       there (8 cycles in this block). A fabric without such a bound would need commit indications, which
+       the ports do not have.
+     - Bench run settle_floor (SETTLE under SETTLE_MIN, writes committed SETTLE_MIN - 1 cycles late) and
+       the end-of-run check that every page's frame holds its last host write.
+   * - S4
+     - The core holds the response to a read of register A when lite_rst_n is asserted alone. After the
+       release a read of register B finds A's response waiting, or, if the slave ignores it, the core never
+       frees and the bus hangs.
+     - medium
+     - None needed in the design. The core carries a command out in the core cycle after the lite edge
+       that brings it, and during an AXI4-Lite reset the slave copies the core's command toggle into its
+       own, so after the release nothing is pending and B gets its own answer. The interface now says so.
+       A reset pulse of one or two edges acts after the pin is high again and can lose a transfer
+       taken in the first cycle after it, so the interface asks for at least three edges.
+     - Bench run lite_reset: a read or a write cut by the reset at every offset from 0 to 12 core cycles,
+       for pulses of three and five lite edges, then four reads that must answer their own registers.

@@ -58,3 +58,13 @@ clock tree. Area is the placed core area of cells and macros.
      - 953 V6 spacing and M7 width (sign-off deck, 66 of 330 windows); 0 from the router
      - 17,097 (58%)
      - `04_first_route.rst`
+   * - 05
+     - RTL of 19ebbdc
+     - detailed placement, SLOTS = 42, 43 and 44, after the second review's changes
+     - met (ideal)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 16,428 (55%) at SLOTS = 43
+     - `05_second_review.rst`
