@@ -43,7 +43,12 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -corner slow -fields {slew capacitance fanout}
 report_checks -path_delay min -corner fast -fields {slew capacitance fanout}
+
+# Slew and load with the scan_en tree included, which its case analysis hides otherwise
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 [get_ports scan_en]
+
 report_tns
 report_tns -min
 puts "Final: setup slack [corner_slack slow max] (slow), [corner_slack fast max] (fast); hold slack [corner_slack fast min] (fast), [corner_slack slow min] (slow)"

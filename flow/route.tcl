@@ -18,8 +18,14 @@ estimate_parasitics -global_routing
 puts "Global route: setup slack [corner_slack slow max] (slow), hold slack [corner_slack fast min] (fast)"
 
 # Repair on global routes
+# scan_en is held at 0 by case analysis, which hides the slew on its buffer tree from repair. The
+# clock tree stage moves some clock gates up to 80 um from the scan_en buffers that placement gave
+# them, and on global routes their SE pins then break the slew limit, which sign-off checks in both
+# modes. So the case is lifted while repair_design buffers for slew and load.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup_margin 5 -hold_margin 3
 detailed_placement
 check_placement -verbose
