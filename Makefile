@@ -171,7 +171,7 @@ signoff-early: $(BUILD_DIR)/$(LAST_STAGE).def
 
 # continuous integration
 ci:
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/$(TOP).ci
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP).ci
 	$(MAKE) place
 	$(MAKE) check-placed
 	$(MAKE) equiv
