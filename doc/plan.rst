@@ -414,6 +414,12 @@ cells (an estimate) and 7,607.6 um2 of macros make 15,008 um2, so the core needs
 is the square root of 30,015 / 1.5, or 141.5 um, and its width 212.2 um. We round to a core of 212 x 141 um
 (29,892 um2, 50.2%). The first synthesis gives the real cell area, and the outline is frozen at RTL freeze.
 
+The RTL is frozen at commit 19ebbdc, SLOTS = 43. Its synthesis gives 7,357 um2 of cells, which with the
+7,608 um2 of macros at 50% needs a core of 29,914 um2. At 1.5 to 1 that is a core of 211.842 x 141.210 um
+and, with the 2.16 um margin on each side, a die of 216.162 x 145.530 um (floorplan log of commit 672d4bb).
+The floorplan script derives these figures from the netlist, so they stay as long as the RTL does. A later
+RTL change names the report, review row or failing test that needs it.
+
 Regions
 ~~~~~~~
 
