@@ -66,19 +66,15 @@
       "+test=workload",
       "+test=late_commit",
       "+test=late_commit +seed=2",
-      "+test=interleave",
-      "+test=interleave +seed=2",
+      "+test=interleave,errors",
+      "+test=interleave,errors +seed=2",
       "+test=converge",
-      "+test=errors",
-      "+test=errors +seed=2",
-      "+test=resets",
+      "+test=resets,lite_reset",
       "+test=resets +seed=2",
-      "+test=registers",
+      "+test=registers,settle_floor",
       "+test=backpressure",
       "+test=long_latency",
-      "+test=dependent",
-      "+test=settle_floor",
-      "+test=lite_reset"
+      "+test=dependent"
     ]
   },
   "spec": "doc/plan.rst",
