@@ -68,3 +68,13 @@ clock tree. Area is the placed core area of cells and macros.
      - not run
      - 16,428 (55%) at SLOTS = 43
      - `05_second_review.rst`
+   * - 06
+     - 672d4bb
+     - routed, merged GDS, whole sign-off run
+     - +47.3 (sign-off)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck (66 of 330 windows); 0 from the router
+     - 17,337 (58%)
+     - `06_frozen_route.rst`
