@@ -78,3 +78,13 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck (66 of 330 windows); 0 from the router
      - 17,337 (58%)
      - `06_frozen_route.rst`
+   * - 07
+     - b16b187 (layout of 672d4bb)
+     - whole sign-off run, SIGNOFF PASS
+     - +47.3 (sign-off)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck (66 of 330 windows); 0 from the router
+     - 17,337 (58%)
+     - `07_signoff_pass.rst`
