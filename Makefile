@@ -30,7 +30,7 @@ CLOCK_PERIOD_NS := $(call design,.clocks[0].period_ns)
 MODEL_FILES := $(sort $(wildcard models/*.v))
 
 .PHONY: all synth floorplan pdn place equiv equiv-synth bench bench-verilator bench-simulator \
-        model signoff signoff-early vt-share check-files check-placed check-floorplan ci FORCE
+        model signoff signoff-early vt-share check-files check-placed check-floorplan check-floorplan-def ci FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -85,8 +85,12 @@ check-placed: $(BUILD_DIR)/$(LAST_STAGE).odb scripts/check_placed.tcl
 	STAGE_DB=$< $(PNR) scripts/check_placed.tcl > $(BUILD_DIR)/check_placed.log 2>&1; \
 	  status=$$?; tail -n 30 $(BUILD_DIR)/check_placed.log; exit $$status
 
-check-floorplan: $(BUILD_DIR)/$(LAST_STAGE).odb
+check-floorplan: $(BUILD_DIR)/$(LAST_STAGE).odb flow/check_floorplan.tcl flow/outline.tcl
 	STAGE_DB=$< $(PNR) flow/check_floorplan.tcl
+
+# the same check on a DEF, for the bad inputs
+check-floorplan-def:
+	DEF_FILE=$(DEF_FILE) $(PNR) flow/check_floorplan.tcl
 
 # equivalence: the reference is the RTL as word-level cells, and each job runs in the real folder with its inputs below it
 define equivalence_job
@@ -267,3 +271,6 @@ dft-bad-inputs: $(DFT_CELLS)
 	$(call must_fail,reset-x-rtl RESET_RTL_FILES="$(subst rtl/pme_lite_port.sv,$(LITE_PORT_NO_RESET),$(RTL_FILES))" RESET_DIR=$(CASES_DIR)/lite_awready_no_reset,lite_awready_no_reset,^FAIL |^RESET FAIL)
 	$(call must_fail,port-skew SKEW_DB=$(CASES_DIR)/trial_cts_late.odb SKEW_DIR=$(CASES_DIR)/skew_late_register,skew_late_register, FAIL$$|^SKEW FAIL)
 	$(call must_fail,port-skew SKEW_DB=$(BUILD_DIR)/4_place.odb SKEW_DIR=$(CASES_DIR)/skew_no_tree,skew_no_tree,^SKEW NOT MEASURED)
+	@sed -f tests/cases/outline_wide_die.sed $(BUILD_DIR)/4_place.def > $(CASES_DIR)/outline_wide_die.def
+	@! cmp -s $(BUILD_DIR)/4_place.def $(CASES_DIR)/outline_wide_die.def
+	$(call must_fail,check-floorplan-def DEF_FILE=$(CASES_DIR)/outline_wide_die.def,outline_wide_die,^FAIL  outline)

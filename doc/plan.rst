@@ -417,8 +417,10 @@ is the square root of 30,015 / 1.5, or 141.5 um, and its width 212.2 um. We roun
 The RTL is frozen at commit 19ebbdc, SLOTS = 43. Its synthesis gives 7,357 um2 of cells, which with the
 7,608 um2 of macros at 50% needs a core of 29,914 um2. At 1.5 to 1 that is a core of 211.842 x 141.210 um
 and, with the 2.16 um margin on each side, a die of 216.162 x 145.530 um (floorplan log of commit 672d4bb).
-The floorplan script derives these figures from the netlist, so they stay as long as the RTL does. A later
-RTL change names the report, review row or failing test that needs it.
+These figures are now fixed. The floorplan places exactly this core and die, whatever area a later netlist
+has, and the floorplan check fails a layout whose die or core differs from them by a nanometre or more. The
+specification's limits hold the die area to 31,450 to 31,466 um2 (216.162 x 145.530 um is 31,458.1 um2). A
+later RTL change names the report, review row or failing test that needs it.
 
 Regions
 ~~~~~~~

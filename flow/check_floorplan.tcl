@@ -105,6 +105,26 @@ dict for {path inst} $macros {
   set master [$inst getMaster]
   set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+# The core and die must be the ones fixed at RTL freeze, to the nanometre.
+proc fixed_outline {} {
+  source [file join $::flow_dir outline.tcl]
+  return [list 0 0 $die_width $die_height $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+}
+set die_box [$block getDieArea]
+set measured [list [um [$die_box xMin]] [um [$die_box yMin]] [um [$die_box xMax]] [um [$die_box yMax]] \
+  [um $core_x0] [um $core_y0] [um $core_x1] [um $core_y1]]
+set fixed [fixed_outline]
+set outline_error 0.0
+foreach value $measured planned $fixed {
+  set outline_error [expr {max($outline_error, abs($value - $planned))}]
+}
+proc outline_text {box} {
+  lassign $box die_x0 die_y0 die_x1 die_y1 core_x0 core_y0 core_x1 core_y1
+  return [format "die %.3f x %.3f um, core %.3f x %.3f um at (%.3f, %.3f)" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_x0 $core_y0]
+}
+report outline [expr {$outline_error < 0.0005}] "[outline_text $measured]; fixed [outline_text $fixed]"
+
 set aspect [expr {$core_width / $core_height}]
 report aspect_ratio [expr {abs($aspect - 1.5) <= 0.01}] \
   [format "core %.3f x %.3f um, %.3f to 1 (1.5 +- 0.01)" $core_width $core_height $aspect]

@@ -20,9 +20,8 @@ link_design osuna_pme
 read_sdc $::env(SDC_FUNC)
 
 # Outline
-# The core holds the synthesized cells and the macros at 50%, 1.5 times as wide as tall.
-# Its margin to the die is a whole number of rows, sites and M4/M5 tracks, so that tracks,
-# rows and macro pins line up from the origin.
+# The core and die are fixed; the log shows the utilization that the netlist gives in them.
+source $flow_dir/outline.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -36,15 +35,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.50
-set aspect_ratio 1.5
-set row_height 0.270
-set site_width 0.054
-set margin 2.160
-set core_height [expr {$row_height * round(sqrt(($cell_area + $macro_area) / $utilization / $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

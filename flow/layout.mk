@@ -8,7 +8,7 @@ define layout_stage
 	$(PNR) $(FLOW_DIR)/$(1).tcl > $(BUILD_DIR)/$(1).log 2>&1 || { tail -n 30 $(BUILD_DIR)/$(1).log; exit 1; }
 endef
 
-$(BUILD_DIR)/2_floorplan.odb: $(NETLIST) $(SDC_FUNC) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/ft_pin_order.txt $(LAYOUT_COMMON)
+$(BUILD_DIR)/2_floorplan.odb: $(NETLIST) $(SDC_FUNC) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/ft_pin_order.txt $(LAYOUT_COMMON)
 	$(call layout_stage,floorplan)
 
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl
