@@ -274,3 +274,6 @@ dft-bad-inputs: $(DFT_CELLS)
 	@sed -f tests/cases/outline_wide_die.sed $(BUILD_DIR)/4_place.def > $(CASES_DIR)/outline_wide_die.def
 	@! cmp -s $(BUILD_DIR)/4_place.def $(CASES_DIR)/outline_wide_die.def
 	$(call must_fail,check-floorplan-def DEF_FILE=$(CASES_DIR)/outline_wide_die.def,outline_wide_die,^FAIL  outline)
+
+# kit update, whose rules flow/kit_update.mk gives
+-include flow/kit_update.mk

@@ -577,6 +577,67 @@ The frozen RTL and scripts stay as they are. The ECO is a script on the frozen d
 configuration at the same limits and the raised capacitance, and its netlist must hold no banned instance and
 be equivalent to the frozen RTL.
 
+Banned cells and raised capacitance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The update is made by script from the installed kit. ``make kit-update`` writes the banned cells, both as a
+list and as ``set_dont_use`` for the ECO stages to source after the flow's settings, the layer RC, the
+extraction rules, and copies of the SS, TT and FF Liberty without the banned cells for the ECO's sign-off.
+``make kit-update-check`` compares them with the kit value by value.
+
+The banned cells are found in the Liberty of the libraries that synthesis and the layout read (SEQ, INVBUF,
+SIMPLE, AO and OA in R, L and SL at all three corners). Each cell is classed by its own view, a flop by the
+next state of its ff group and a full adder or majority cell by the truth tables of its outputs, and the
+family and drive come from its name. The kit's multi-bit flops for flop clustering and its SRAM-Vt cells are
+not read by this block and are left out.
+
+==========  ========  =================  ======  ===============================================================
+Family      Vts       Drives in the kit  Banned  Found as
+==========  ========  =================  ======  ===============================================================
+DFFHQN      R, L, SL  x1, x2, x3         x1      flop whose next state is D alone, rising edge
+DFFLQN      R, L, SL  x1, x2, x3         x1      flop whose next state is D alone, falling edge
+DFFHQ       R, L, SL  x4                 none    flop whose next state is D alone, rising edge
+DFFLQ       R, L, SL  x4                 none    flop whose next state is D alone, falling edge
+DFFASRHQN   R, L, SL  x1                 none    D flop with asynchronous clear and preset, rising edge
+SDFH        R, L, SL  x1, x2, x3, x4     x1      flop whose next state is D or SI as SE selects, rising edge
+SDFL        R, L, SL  x1, x2, x3, x4     x1      flop whose next state is D or SI as SE selects, falling edge
+FA          R, L, SL  x1                 x1      inverted sum and carry of A, B and CI
+MAJ         R, L, SL  x2, x3             x2, x3  majority of A, B and C
+MAJI        R, L, SL  xp5                xp5     inverted majority of A, B and C
+==========  ========  =================  ======  ===============================================================
+
+That bans eight cells in each Vt, 24 in all: DFFHQNx1, DFFLQNx1, SDFHx1, SDFLx1, FAx1, MAJIxp5, MAJx2 and MAJx3.
+A flop family loses its smallest drive only where a larger drive of the same function remains. DFFHQ, DFFLQ and
+DFFASRHQN have one drive each. They stay, because banning that drive would remove a function from the kit rather
+than a weak drive. DFFASRHQN counts as a D flop because its next state is D, and its clear and preset are extra
+pins. Synthesis bars all three, and none is in the frozen layout. Latches (DHL, DLL) and clock gates (ICG) are
+not flops and stay too.
+
+The capacitance per unit length of M1 to M7 is raised by 12% in both the layer RC and the extraction rules.
+
+==================  ============================================  ============================================
+File                Scaled by 1.12                                Unchanged
+==================  ============================================  ============================================
+Layer RC            capacitance of M1 to M7 (7 values) and of     every resistance (7 layers, 8 vias and the
+                    the signal and clock wire averages (2)        two wire averages, 17 values)
+Extraction rules    coupling and fringe of every OVER, UNDER,     spacings (3,946 values, with the RESOVER
+                    DIAGUNDER and OVERUNDER table under Metal     tables), resistances (2,938), and every
+                    1 to 7 (4,010 values, 960 of them zero)       capacitance under Metal 8, 9 and 10 (858)
+==================  ============================================  ============================================
+
+A row of the extraction rules holds spacing, coupling, fringe and resistance per unit length. A RESOVER table
+holds spacings in its first three columns and carries no capacitance. A capacitance belongs to the metal of its
+table heading. Metal 1 UNDER 8 is scaled with M1, for example, and Metal 8 OVER 3 stays with M8. The wire
+averages of the layer RC are scaled too, because they stand for signal and clock wires on M2 to M7 before
+routing. The kit gives M1 a placeholder of 1e-10, which becomes 1.12e-10. Scaled values keep the kit's six
+significant digits, and the check accepts a ratio within half a unit of the last printed digit.
+
+The check also fails on a changed line outside the table rows, a line it cannot parse, a missing file, a
+banned cell that is not in the kit's Liberty, and a Liberty copy that lost any other cell. Its bad inputs in
+tests/cases raise one M3 capacitance by 13%, scale one M8 capacitance, leave M7 at the kit's value in the
+layer RC and ban a DFFHQNx4 that the kit does not have. ``make kit-update-bad-inputs`` shows each one caught
+by its own fault line.
+
 Protocol model
 --------------
 
