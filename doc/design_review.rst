@@ -49,9 +49,12 @@ its failing case, its severity, the fix, and the test or run that covers it.
      - medium
      - One hold at a time, drained beforehand by the round barrier. The request at the pins is compared with
        the one held tag, so writes to other pages pass at one every two cycles, and OSUNA-PME interface
-       states that rate.
-     - Bench runs workload and backpressure, which measure snoop acceptance during holds and check that no
-       write to another page is refused beyond its checked cycle.
+       states that rate. Superseded by S1 of the second review: up to HOLDS = 4 pages are held at once,
+       and the request at the pins is compared with every held tag. Writes to pages that are not held
+       still pass at one every two cycles on each port while any hold lasts.
+     - Bench runs workload, backpressure and long_latency, which measure snoop acceptance during holds,
+       count at most HOLDS pages held at once, and check that no write to a page that is not held is
+       refused beyond its checked cycle (runs 05 to 08).
    * - R5
      - A core reset alone in mid-traffic leaves a write burst half sent, and responses arrive for IDs that
        are reused after the reset. Stale data lands in a new page and a slot counter wraps.
