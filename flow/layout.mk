@@ -66,24 +66,43 @@ cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds
 
-# Hand-off views for the expander top: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin order
+# Hand-off views for the expander top: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each
+# mode and the pin order, of the frozen layout (build/handoff/frozen) and of the ECO's (build/handoff/eco)
 VIEW_DIR := build/handoff
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
 
-$(VIEW_DIR)/osuna_pme.sdc: $(SDC_FUNC)
+$(VIEW_DIR)/osuna_pme_view.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_DIR)/osuna_pme_%.lib: $(BUILD_DIR)/6_final.odb $(VIEW_DIR)/osuna_pme.sdc $(FLOW_DIR)/views.tcl
-	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/osuna_pme.sdc \
-	  $(PNR) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -n 20 $(VIEW_DIR)/views_$*.log; exit 1; }
+# views of one layout: folder, database, GDS, netlist and extraction rules
+define handoff_views
+$(1)/osuna_pme_%.lib $(1)/osuna_pme_%.spef: $(2) $(VIEW_DIR)/osuna_pme_view.sdc $(FLOW_DIR)/views.tcl $(5)
+	@mkdir -p $(1)
+	VIEW_DIR=$(1) VIEW_DB=$(2) VIEW_RULES=$(5) VIEW_CORNER=$$* VIEW_SDC=$(VIEW_DIR)/osuna_pme_view.sdc \
+	  $$(PNR) $(FLOW_DIR)/views.tcl > $(1)/views_$$*.log 2>&1 || { tail -n 20 $(1)/views_$$*.log; exit 1; }
 
-$(VIEW_DIR)/osuna_pme.lef: $(VIEW_DIR)/osuna_pme_SS.lib
+$(1)/osuna_pme.lef: $(1)/osuna_pme_SS.lib
 
-.PHONY: handoff
-handoff: $(addprefix $(VIEW_DIR)/osuna_pme_,$(addsuffix .lib,$(VIEW_CORNERS))) $(VIEW_DIR)/osuna_pme.lef \
-    $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(FLOW_DIR)/ft_pin_order.txt
-	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/osuna_pme.gds
-	cp $(BUILD_DIR)/6_final.v $(VIEW_DIR)/osuna_pme.v
-	cp $(BUILD_DIR)/6_final.spef $(VIEW_DIR)/osuna_pme.spef
-	cp $(FLOW_DIR)/ft_pin_order.txt $(VIEW_DIR)/osuna_pme_ft_pin_order.txt
+$(1)/osuna_pme_%.sdc: constraints/%.sdc $(2) $(FLOW_DIR)/views.tcl
+	@mkdir -p $(1)
+	VIEW_DIR=$(1) VIEW_DB=$(2) VIEW_CORNER=SS VIEW_MODE_SDC=$$< \
+	  $$(PNR) $(FLOW_DIR)/views.tcl > $(1)/sdc_$$*.log 2>&1 || { tail -n 20 $(1)/sdc_$$*.log; exit 1; }
+
+$(1)/osuna_pme.gds: $(3)
+	cp $$< $$@
+
+$(1)/osuna_pme.v: $(4)
+	cp $$< $$@
+
+$(1)/osuna_pme_ft_pin_order.txt: $(FLOW_DIR)/ft_pin_order.txt
+	cp $$< $$@
+
+.PHONY: $(1)/all
+$(1)/all: $(foreach corner,$(VIEW_CORNERS),$(1)/osuna_pme_$(corner).lib $(1)/osuna_pme_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(1)/osuna_pme_$(mode).sdc) $(1)/osuna_pme.lef $(1)/osuna_pme.gds $(1)/osuna_pme.v \
+    $(1)/osuna_pme_ft_pin_order.txt
+endef
+
+$(eval $(call handoff_views,$(VIEW_DIR)/frozen,$(BUILD_DIR)/6_final.odb,$(BUILD_DIR)/6_final.gds,$(BUILD_DIR)/6_final.v,$(PLATFORM_DIR)/rcx_patterns.rules))

@@ -1,6 +1,5 @@
-# Timing view of one corner, and the abstract LEF with the slow one
+# Timing view and SPEF of one corner, the abstract LEF with the slow one, or the constraints of one mode
 
-set build_dir $::env(BUILD_DIR)
 set view_dir $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
 set liberty_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -16,12 +15,24 @@ foreach vt {RVT LVT SLVT} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
   read_liberty $liberty_dir/$macro.lib
 }
+read_db $::env(VIEW_DB)
+set ::clock_tree_built 1
 
-read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
+# Constraints of one mode as the timer reads them, with the port budgets worked out
+if {[info exists ::env(VIEW_MODE_SDC)]} {
+  read_sdc $::env(VIEW_MODE_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc $view_dir/osuna_pme_[file rootname [file tail $::env(VIEW_MODE_SDC)]].sdc
+  exit
+}
+
+# The kit has one set of extraction rules, so the SPEF of each corner is the same extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(VIEW_RULES)
+write_spef $view_dir/osuna_pme_$corner.spef
+read_spef $view_dir/osuna_pme_$corner.spef
 
 # The view's SDC has no set_driving_cell, whose cell would be counted into every arc.
-set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 write_timing_model $view_dir/osuna_pme_$corner.lib
