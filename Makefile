@@ -71,6 +71,14 @@ $(NETLIST): $(SYNTH_DIR)/$(TOP).v $(SYNTH_NETLIST_HOOK)
 # layout stages, whose rules flow/layout.mk gives
 -include flow/layout.mk
 
+# kit update, whose rules flow/kit_update.mk gives, and the ECO on the frozen layout (eco/eco.mk)
+-include flow/kit_update.mk
+-include eco/eco.mk
+
+# hand-off views of both layouts
+.PHONY: handoff
+handoff: $(VIEW_DIR)/frozen/all $(VIEW_DIR)/eco/all
+
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/$(LAST_STAGE).odb $(BUILD_DIR)/$(LAST_STAGE).def $(BUILD_DIR)/$(LAST_STAGE).v
@@ -85,7 +93,9 @@ check-placed: $(BUILD_DIR)/$(LAST_STAGE).odb scripts/check_placed.tcl
 	STAGE_DB=$< $(PNR) scripts/check_placed.tcl > $(BUILD_DIR)/check_placed.log 2>&1; \
 	  status=$$?; tail -n 30 $(BUILD_DIR)/check_placed.log; exit $$status
 
-check-floorplan: $(BUILD_DIR)/$(LAST_STAGE).odb flow/check_floorplan.tcl flow/outline.tcl
+FLOORPLAN_DB := $(BUILD_DIR)/$(LAST_STAGE).odb
+
+check-floorplan: $(FLOORPLAN_DB) flow/check_floorplan.tcl flow/outline.tcl
 	STAGE_DB=$< $(PNR) flow/check_floorplan.tcl
 
 # the same check on a DEF, for the bad inputs
@@ -153,20 +163,35 @@ model:
 	model/run.sh
 
 # SLVT share of the cells, at most a quarter
-vt-share: $(NETLIST) $(BUILD_DIR)/$(LAST_STAGE).def
+VT_DEF := $(BUILD_DIR)/$(LAST_STAGE).def
+
+vt-share: $(NETLIST) $(VT_DEF)
 	$(TCLSH) scripts/vt_share.tcl $(NETLIST)
-	$(TCLSH) scripts/vt_share.tcl $(BUILD_DIR)/$(LAST_STAGE).def
+	$(TCLSH) scripts/vt_share.tcl $(VT_DEF)
 
 # sign-off
-# The whole sign-off run, then the project's own checks on the final layout. Every part runs, and any failure
-# fails the target.
-signoff: $(NETLIST) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v
+# Both layouts, the frozen one and the ECO's, each judged by the sign-off command and then by the
+# project's own checks. Every part runs, and any failure fails the target.
+SIGNOFF_FLAGS := --record
+
+signoff: $(NETLIST) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v \
+    $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.gds $(ECO_DIR)/5_final.v $(KIT_UPDATE_FILES)
 	status=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) frozen-checks || status=1; \
+	$(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+# the project's own checks on the frozen layout
+.PHONY: frozen-checks
+frozen-checks: $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def
+	status=0; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) reset-x RESET_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) port-skew SKEW_DB=$(BUILD_DIR)/6_final.odb || status=1; \
-	$(MAKE) vt-share check-floorplan || status=1; \
+	$(MAKE) vt-share VT_DEF=$(BUILD_DIR)/6_final.def || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(BUILD_DIR)/6_final.odb || status=1; \
 	exit $$status
 
 signoff-early: $(BUILD_DIR)/$(LAST_STAGE).def
@@ -275,5 +300,3 @@ dft-bad-inputs: $(DFT_CELLS)
 	@! cmp -s $(BUILD_DIR)/4_place.def $(CASES_DIR)/outline_wide_die.def
 	$(call must_fail,check-floorplan-def DEF_FILE=$(CASES_DIR)/outline_wide_die.def,outline_wide_die,^FAIL  outline)
 
-# kit update, whose rules flow/kit_update.mk gives
--include flow/kit_update.mk

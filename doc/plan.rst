@@ -582,7 +582,9 @@ Banned cells and raised capacitance
 
 The update is made by script from the installed kit. ``make kit-update`` writes the banned cells, both as a
 list and as ``set_dont_use`` for the ECO stages to source after the flow's settings, the layer RC, the
-extraction rules, and copies of the SS, TT and FF Liberty without the banned cells for the ECO's sign-off.
+extraction rules, and copies of the SS, TT and FF Liberty without the banned cells. The ECO's sign-off reads
+the kit's Liberty as the sign-off command corrects it, and the project's own check counts banned instances in
+the ECO netlist instead.
 ``make kit-update-check`` compares them with the kit value by value.
 
 The banned cells are found in the Liberty of the libraries that synthesis and the layout read (SEQ, INVBUF,
@@ -637,6 +639,42 @@ banned cell that is not in the kit's Liberty, and a Liberty copy that lost any o
 tests/cases raise one M3 capacitance by 13%, scale one M8 capacitance, leave M7 at the kit's value in the
 layer RC and ban a DFFHQNx4 that the kit does not have. ``make kit-update-bad-inputs`` shows each one caught
 by its own fault line.
+
+The ECO
+~~~~~~~
+
+``make eco`` rebuilds the frozen layout from the frozen RTL and scripts, which it leaves as they are, and
+then runs three steps on its routed database, each saved (build/osuna_pme_eco). No RTL or test change is
+needed, since every banned cell has an equivalent in allowed gates, so eco/ holds no patch.
+
+1. Swap. The fill is removed, every banned instance is replaced in place, and only the new cells are
+   legalized, with every other cell locked. The nets on the new cells lose their wires.
+2. Route. The nets without wires are routed globally, timed with the raised layer RC, and repaired. Repair
+   takes only the steps that change a few cells each, moves no cell, rebuilds no logic, and mends hold only
+   where it fails, because the frozen layout is repaired and padded already. Detailed routing follows only
+   if setup is within 2% of the period and hold within 5 ps on the global routes.
+3. Finish. Repair on wires extracted with the raised rules, in rounds that each reroute what they change
+   and are kept only if they gain, then fill, the antenna and wiring checks, the final views and the
+   extraction with the raised rules.
+
+The frozen layout holds 448 FAx1 and 48 MAJx2, and no banned flop, since synthesis already avoids DFFHQNx1
+and the scan swap makes every flop an SDFHx2. A ripple adder's carry must stay one gate a bit, so the carry
+is not rebuilt as a majority gate with an inverter (that made one adder 314 ps slower on global routes).
+
+==========  ===================================================================================
+Banned      Replacement, in the Vt of the cell it replaces
+==========  ===================================================================================
+FAx1        CON = AOI21(carry, OR2(x, y), AND2(x, y)) and SN = XNOR2(XOR2(x, y), carry), where the
+            carry is the input that another replaced adder or majority cell drives (directly or
+            through an inverter), CI otherwise, and x and y are the other two
+MAJx2       Y = AO21(carry, OR2(x, y), AND2(x, y)), with the carry found the same way, C otherwise
+MAJIxp5     as MAJx2 with AOI21 (none in the layout)
+x1 flops    the x2 of the same family (none in the layout)
+==========  ===================================================================================
+
+The ECO's sign-off configuration includes the specification's limits and adds three corners whose
+extraction uses the raised rules, and a frozen table that holds the ports, pins, pin order, outline, clock
+tree and the placement of every cell that the ECO does not replace, against the frozen layout's DEF.
 
 Protocol model
 --------------
