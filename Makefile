@@ -244,6 +244,19 @@ port-skew:
 	  if grep -q '^clock ' $(SKEW_DIR)/port_skew.log; then sed -n '/^clock /,$$p' $(SKEW_DIR)/port_skew.log; \
 	  else tail -n 20 $(SKEW_DIR)/port_skew.log; fi; exit $$status
 
+# hold buffers of the final layout by cause, with the chains in hold_chains.tsv
+HOLD_DIR := build/hold
+HOLD_DB := $(BUILD_DIR)/6_final.odb
+
+.PHONY: hold-buffers hold-buffers-bad-input
+
+hold-buffers:
+	@mkdir -p $(HOLD_DIR)
+	@STAGE_DB=$(HOLD_DB) HOLD_DIR=$(HOLD_DIR) $(if $(HOLD_SPEF),HOLD_SPEF=$(HOLD_SPEF)) \
+	  $(PNR) scripts/hold_buffers.tcl > $(HOLD_DIR)/hold_buffers.log 2>&1; status=$$?; \
+	  if grep -q '^class ' $(HOLD_DIR)/hold_buffers.log; then sed -n '/^class /,$$p' $(HOLD_DIR)/hold_buffers.log; \
+	  else tail -n 20 $(HOLD_DIR)/hold_buffers.log; fi; exit $$status
+
 # Each check on its bad input from tests/cases, where it must fail. The inputs are made afresh on every run, and
 # the stage files are no prerequisites, so that this target never starts a layout stage.
 CASES_DIR := $(DFT_DIR)/cases
@@ -274,3 +287,10 @@ dft-bad-inputs: $(DFT_CELLS)
 	@sed -f tests/cases/outline_wide_die.sed $(BUILD_DIR)/4_place.def > $(CASES_DIR)/outline_wide_die.def
 	@! cmp -s $(BUILD_DIR)/4_place.def $(CASES_DIR)/outline_wide_die.def
 	$(call must_fail,check-floorplan-def DEF_FILE=$(CASES_DIR)/outline_wide_die.def,outline_wide_die,^FAIL  outline)
+
+# a hold buffer with its input cut, which no class can take
+hold-buffers-bad-input:
+	@mkdir -p $(CASES_DIR)
+	@STAGE_DB=$(HOLD_DB) CASE_DB=$(CASES_DIR)/hold_buffer_cut.odb $(PNR) tests/cases/hold_buffer_cut.tcl \
+	  > $(CASES_DIR)/hold_buffer_cut_case.log 2>&1 || { tail -n 20 $(CASES_DIR)/hold_buffer_cut_case.log; exit 1; }
+	$(call must_fail,hold-buffers HOLD_DB=$(CASES_DIR)/hold_buffer_cut.odb HOLD_SPEF=$(basename $(HOLD_DB)).spef HOLD_DIR=$(CASES_DIR)/hold_buffer_cut,hold_buffer_cut,^HOLD FAIL)

@@ -53,13 +53,17 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/merge_gds.py
 	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) -rd allow_empty='fake.*' -r $(FLOW_DIR)/merge_gds.py \
 	  > $(BUILD_DIR)/merge_gds.log 2>&1 || { tail -n 20 $(BUILD_DIR)/merge_gds.log; exit 1; }
 
-# picture of the routed layout
-$(BUILD_DIR)/osuna_pme_routed.png: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/picture_routed.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
-	  $(FLOW_DIR)/picture_routed.tcl > $(BUILD_DIR)/picture_routed.log 2>&1 || { tail -n 20 $(BUILD_DIR)/picture_routed.log; exit 1; }
+# pictures of the routed layout, small for the README and large for doc/images
+PICTURE_DIR ?= $(BUILD_DIR)
+ROUTED_PICTURES := $(PICTURE_DIR)/osuna_pme_routed.png $(PICTURE_DIR)/osuna_pme_routed_large.png
+
+$(ROUTED_PICTURES) &: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/picture_routed.tcl
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_DIR=$(PICTURE_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
+	  $(FLOW_DIR)/picture_routed.tcl > $(PICTURE_DIR)/picture_routed.log 2>&1 || { tail -n 20 $(PICTURE_DIR)/picture_routed.log; exit 1; }
 
 .PHONY: routed-picture
-routed-picture: $(BUILD_DIR)/osuna_pme_routed.png
+routed-picture: $(ROUTED_PICTURES)
 
 .PHONY: cts route final
 cts: $(BUILD_DIR)/5_cts.odb
