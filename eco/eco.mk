@@ -51,10 +51,16 @@ eco-whatif: $(FROZEN_DB) $(ECO_SCRIPT_DIR)/timing_classes.tcl $(ECO_COMMON)
 eco-timing: $(ECO_DIR)/5_final.odb $(ECO_SCRIPT_DIR)/timing_classes.tcl $(ECO_COMMON)
 	$(call class_timing,$(ECO_DIR)/5_final.odb,$(ECO_DIR)/timing)
 
-# picture of the ECO layout
-$(ECO_DIR)/osuna_pme_eco_routed.png: $(ECO_DIR)/5_final.def $(FLOW_DIR)/picture_routed.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
-	  $(FLOW_DIR)/picture_routed.tcl > $(ECO_DIR)/picture_routed.log 2>&1 || { tail -n 20 $(ECO_DIR)/picture_routed.log; exit 1; }
+# pictures of the ECO layout, drawn as those of the frozen one
+ECO_PICTURES := $(ECO_DIR)/pictures/osuna_pme_routed.png $(ECO_DIR)/pictures/osuna_pme_routed_large.png
+
+$(ECO_PICTURES) &: $(ECO_DIR)/5_final.def $(FLOW_DIR)/picture_routed.tcl
+	@mkdir -p $(ECO_DIR)/pictures
+	PICTURE_DIR=$(ECO_DIR)/pictures PICTURE_DEF=$< QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
+	  $(FLOW_DIR)/picture_routed.tcl > $(ECO_DIR)/pictures/picture_routed.log 2>&1 || { tail -n 20 $(ECO_DIR)/pictures/picture_routed.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURES)
 
 # sign-off of the ECO layout, and the project's own checks on it
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
