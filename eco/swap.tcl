@@ -117,8 +117,8 @@ proc carry_order {inst pins} {
 
 proc carry_cells {inst vt base inputs output inverted} {
   lassign $inputs first second carry
-  set either [new_net ${base}_either]
-  set both [new_net ${base}_both]
+  set either [new_net ${base}_either_net]
+  set both [new_net ${base}_both_net]
   new_cell OR2x2 $vt $base either $inst [list A $first B $second Y $either]
   new_cell AND2x2 $vt $base both $inst [list A $first B $second Y $both]
   if {$inverted} {
@@ -178,7 +178,7 @@ foreach inst [$block getInsts] {
       }
       if {$sum_n ne "NULL"} {
         lassign $inputs first second carry
-        set half [new_net ${base}_half]
+        set half [new_net ${base}_half_net]
         new_cell XOR2x2 $vt $base half $inst [list A $first B $second Y $half]
         new_cell XNOR2x2 $vt $base sum $inst [list A $half B $carry Y $sum_n]
       }
