@@ -26,11 +26,13 @@ design = $(shell jq -r '$(1)' design.json)
 RTL_FILES := $(call design,.files[])
 BENCH_TOP := $(call design,.bench.top)
 BENCH_FILES := $(call design,.bench.files[])
+BENCH_RTL_CHECKS := tb/pme_copy_index_check.sv
 CLOCK_PERIOD_NS := $(call design,.clocks[0].period_ns)
 MODEL_FILES := $(sort $(wildcard models/*.v))
 
-.PHONY: all synth floorplan pdn place equiv equiv-synth bench bench-verilator bench-simulator \
-        model signoff signoff-early vt-share check-files check-placed check-floorplan check-floorplan-def ci FORCE
+.PHONY: all synth floorplan pdn place equiv equiv-synth bench bench-verilator bench-simulator bench-case \
+        bench-bad-inputs model signoff signoff-early vt-share check-files check-placed check-floorplan \
+        check-floorplan-def ci FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -144,9 +146,42 @@ endef
 bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP) $(BENCH_DIR)/plusargs.txt
 	@$(call bench_runs,$(BENCH_DIR)/verilator,$<)
 
-bench-simulator: $(BENCH_DIR)/plusargs.txt $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) | check-files
+# The four-state runs also bind the copy engine's index checks into the RTL. Sign-off's runs leave them out,
+# since its bench may reach the design only through the ports.
+bench-simulator: $(BENCH_DIR)/plusargs.txt $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(BENCH_RTL_CHECKS) | check-files
 	@mkdir -p $(BENCH_DIR)/simulator
-	@$(call bench_runs,$(BENCH_DIR)/simulator,$(SIM_RUN) --top $(BENCH_TOP) --seed 1 $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES))
+	@$(call bench_runs,$(BENCH_DIR)/simulator,$(SIM_RUN) --top $(BENCH_TOP) --seed 1 $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) $(BENCH_RTL_CHECKS))
+
+# one four-state run, for the bad inputs
+BENCH_CASE_DIR := $(BENCH_DIR)/case
+BENCH_CASE_RTL = $(RTL_FILES)
+BENCH_CASE_ARGS := +test=workload
+
+bench-case: | check-files
+	@mkdir -p $(BENCH_CASE_DIR)
+	@$(SIM_RUN) --top $(BENCH_TOP) --seed 1 $(MODEL_FILES) $(BENCH_CASE_RTL) $(BENCH_FILES) $(BENCH_RTL_CHECKS) \
+	  $(BENCH_CASE_ARGS) +period_ns=$(CLOCK_PERIOD_NS) > $(BENCH_CASE_DIR)/run.log 2>&1; \
+	  grep -m 4 'BENCH FAIL' $(BENCH_CASE_DIR)/run.log; \
+	  [ "$$(tail -n 1 $(BENCH_CASE_DIR)/run.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_CASE_DIR)/run.log
+
+# The AXI4 ID and copy index checks, each on a copy of the copy engine from tests/cases or a fault of the
+# fabric model. Each run must stop at its own check's message.
+BENCH_CASES := copy_arid_slot copy_awid_slot copy_meta_slot copy_report_slot
+bench_case_rtl = "$(subst rtl/pme_copy.sv,$(CASES_DIR)/rtl/$(1).sv,$(RTL_FILES))"
+
+bench-bad-inputs: CASES_DIR := $(BENCH_DIR)/cases
+bench-bad-inputs: | check-files
+	@mkdir -p $(CASES_DIR)/rtl
+	@for name in $(BENCH_CASES); do \
+	  sed -f tests/cases/$$name.sed rtl/pme_copy.sv > $(CASES_DIR)/rtl/$$name.sv; \
+	  if cmp -s rtl/pme_copy.sv $(CASES_DIR)/rtl/$$name.sv; then echo "$$name changes nothing"; exit 1; fi; \
+	done
+	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/copy_arid_slot BENCH_CASE_RTL=$(call bench_case_rtl,copy_arid_slot),copy_arid_slot,check issued_id: ARID .* names slot)
+	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/copy_awid_slot BENCH_CASE_RTL=$(call bench_case_rtl,copy_awid_slot),copy_awid_slot,check issued_id: AWID .* names slot)
+	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/copy_meta_slot BENCH_CASE_RTL=$(call bench_case_rtl,copy_meta_slot),copy_meta_slot,check copy_index: metadata)
+	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/copy_report_slot BENCH_CASE_RTL=$(call bench_case_rtl,copy_report_slot) BENCH_CASE_ARGS=+test=errors,copy_report_slot,check copy_index: error report)
+	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/stray_read_id BENCH_CASE_ARGS=+fault=stray_read_id,stray_read_id,check response_id: RID)
+	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/stray_write_id BENCH_CASE_ARGS=+fault=stray_write_id,stray_write_id,check response_id: BID)
 
 # protocol models, outside CI
 model:
