@@ -506,8 +506,11 @@ Clock tree
 ~~~~~~~~~~
 
 The clocks enter at the north centre. The macros' clock pins are tapped about 50 ps ahead of the flops that
-drive them, which meets their 50 ps input hold without delay chains. Paths out of the macros gain the same
-50 ps and paths into them lose it.
+drive them at the slow corner (36 ps for u_buffer0 in the frozen layout). Paths out of the macros gain that
+lead and paths into them lose it. The lead shrinks with the tree at the fast corner, to between -3 and +10 ps
+once derated, so it does not meet the macros' 50 ps input hold alone there. Hold repair adds short delay
+chains of one or two buffers on 193 of about 2,100 macro input pins (215 buffers, 16 um2, half of them on
+u_buffer0), as run 08 records.
 
 Power grid and IR drop
 ----------------------

@@ -29,7 +29,23 @@ name = "FF"
 role = "fast"
 rcx = "build/kit_update/rcx_patterns.rules"
 
+# The ECO replaces the banned cells in place, so the placement of the cells around them is bounded by the
+# goals below rather than kept whole.
 [frozen]
 start = "build/osuna_pme/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the kit update is taken on the frozen layout, with macros, pins, outline and both feedthrough stages where they are"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the kit update is taken on the frozen layout, with macros, pins, outline, clock tree and both feedthrough stages where they are"
+
+# The ECO's own targets: it removes the banned instances of the frozen layout (496) and nothing else, moves
+# at most 1% of the frozen layout's 57,455 cells, and reroutes at most a tenth of its 61,000 nets.
+[[goal]]
+figure = "cells_removed"
+max = 496
+
+[[goal]]
+figure = "cells_moved"
+max = 575
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6100
