@@ -49,7 +49,8 @@ VERILATOR_BUILD = $(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal
 
 # sign-off
 SIGNOFF := signoff
-SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 
 # interpreter for the project's own Tcl scripts
 TCLSH := tclsh
