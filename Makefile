@@ -26,7 +26,7 @@ design = $(shell jq -r '$(1)' design.json)
 RTL_FILES := $(call design,.files[])
 BENCH_TOP := $(call design,.bench.top)
 BENCH_FILES := $(call design,.bench.files[])
-BENCH_RTL_CHECKS := tb/pme_copy_index_check.sv
+BENCH_RTL_CHECKS := tb/pme_copy_index_check.sv tb/pme_slots_index_check.sv tb/pme_quiesce_index_check.sv
 CLOCK_PERIOD_NS := $(call design,.clocks[0].period_ns)
 MODEL_FILES := $(sort $(wildcard models/*.v))
 
@@ -176,20 +176,24 @@ bench-case: | check-files
 
 # The AXI4 ID and copy index checks, each on a copy of the copy engine from tests/cases or a fault of the
 # fabric model. Each run must stop at its own check's message.
-BENCH_CASES := copy_arid_slot copy_awid_slot copy_meta_slot copy_report_slot
-bench_case_rtl = "$(subst rtl/pme_copy.sv,$(CASES_DIR)/rtl/$(1).sv,$(RTL_FILES))"
+BENCH_CASES := copy_arid_slot copy_awid_slot copy_meta_slot copy_report_slot slots_walk_slot quiesce_context_slot
+bench_case_file = rtl/pme_$(firstword $(subst _, ,$(1))).sv
+bench_case_rtl = "$(subst $(call bench_case_file,$(1)),$(CASES_DIR)/rtl/$(1).sv,$(RTL_FILES))"
 
 bench-bad-inputs: CASES_DIR := $(BENCH_DIR)/cases
 bench-bad-inputs: | check-files
 	@mkdir -p $(CASES_DIR)/rtl
 	@for name in $(BENCH_CASES); do \
-	  sed -f tests/cases/$$name.sed rtl/pme_copy.sv > $(CASES_DIR)/rtl/$$name.sv; \
-	  if cmp -s rtl/pme_copy.sv $(CASES_DIR)/rtl/$$name.sv; then echo "$$name changes nothing"; exit 1; fi; \
+	  file=rtl/pme_$${name%%_*}.sv; \
+	  sed -f tests/cases/$$name.sed $$file > $(CASES_DIR)/rtl/$$name.sv; \
+	  if cmp -s $$file $(CASES_DIR)/rtl/$$name.sv; then echo "$$name changes nothing"; exit 1; fi; \
 	done
 	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/copy_arid_slot BENCH_CASE_RTL=$(call bench_case_rtl,copy_arid_slot),copy_arid_slot,check issued_id: ARID .* names slot)
 	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/copy_awid_slot BENCH_CASE_RTL=$(call bench_case_rtl,copy_awid_slot),copy_awid_slot,check issued_id: AWID .* names slot)
 	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/copy_meta_slot BENCH_CASE_RTL=$(call bench_case_rtl,copy_meta_slot),copy_meta_slot,check copy_index: metadata)
 	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/copy_report_slot BENCH_CASE_RTL=$(call bench_case_rtl,copy_report_slot) BENCH_CASE_ARGS=+test=errors,copy_report_slot,check copy_index: error report)
+	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/slots_walk_slot BENCH_CASE_RTL=$(call bench_case_rtl,slots_walk_slot),slots_walk_slot,check slots_index: frame read)
+	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/quiesce_context_slot BENCH_CASE_RTL=$(call bench_case_rtl,quiesce_context_slot),quiesce_context_slot,check quiesce_index: hold context)
 	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/stray_read_id BENCH_CASE_ARGS=+fault=stray_read_id,stray_read_id,check response_id: RID)
 	$(call must_fail,bench-case BENCH_CASE_DIR=$(CASES_DIR)/stray_write_id BENCH_CASE_ARGS=+fault=stray_write_id,stray_write_id,check response_id: BID)
 
