@@ -40,7 +40,7 @@ define class_timing
 	  TIMING_DB=$(1) TIMING_SDC=constraints/$$mode.sdc TIMING_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules \
 	    TIMING_SPEF=$(2)/$$mode.spef BANNED_CELLS=$(KIT_UPDATE_DIR)/banned_cells.txt \
 	    $(PNR) $(ECO_SCRIPT_DIR)/timing_classes.tcl > $(2)/$$mode.log 2>&1 || { tail -n 20 $(2)/$$mode.log; exit 1; }; \
-	  echo "$$mode:"; grep -E '^banned instances|ends within 50 ps of failing|^  [a-z_:]+ +-?[0-9.]+ ps|^  none' $(2)/$$mode.log; \
+	  echo "$$mode:"; grep -E '^banned instances|ends within 100 ps of failing|^  [a-z_:]+ +-?[0-9.]+ ps|^  none' $(2)/$$mode.log; \
 	  grep '^Timing:' $(2)/$$mode.log; \
 	done
 endef

@@ -61,7 +61,7 @@ proc path_class {start end} {
 foreach {corner delay} {slow max fast min fast max slow min} {
   set worst [dict create]
   set failing [dict create]
-  foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 20000 -endpoint_path_count 1 -slack_max 50] {
+  foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 20000 -endpoint_path_count 1 -slack_max 100] {
     set start [get_full_name [get_property $path_end startpoint]]
     set end [get_full_name [get_property $path_end endpoint]]
     set slack [get_property $path_end slack]
@@ -73,7 +73,7 @@ foreach {corner delay} {slow max fast min fast max slow min} {
       dict incr failing $class
     }
   }
-  puts "[expr {$delay eq {max} ? {setup} : {hold}}] at $corner, ends within 50 ps of failing, worst by class:"
+  puts "[expr {$delay eq {max} ? {setup} : {hold}}] at $corner, ends within 100 ps of failing, worst by class:"
   foreach class [lsort [dict keys $worst]] {
     lassign [dict get $worst $class] slack start end
     puts [format "  %-24s %8.1f ps  %4d failing  %s -> %s" $class $slack \
