@@ -57,6 +57,7 @@ set core_width [um [expr {$core_x1 - $core_x0}]]
 set core_height [um [expr {$core_y1 - $core_y0}]]
 
 # Macros by wrapper path
+# Fill of a finished layout counts as free space.
 set macros [dict create]
 set cells {}
 foreach inst [$block getInsts] {
@@ -66,7 +67,7 @@ foreach inst [$block getInsts] {
     } else {
       dict set macros [$inst getName] $inst
     }
-  } else {
+  } elseif {![string match FILLER* [[$inst getMaster] getName]]} {
     lappend cells $inst
   }
 }
