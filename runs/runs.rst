@@ -88,3 +88,33 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck (66 of 330 windows); 0 from the router
      - 17,337 (58%)
      - `07_signoff_pass.rst`
+   * - 08
+     - d48878e, clean checkout
+     - frozen layout, whole sign-off run, SIGNOFF PASS, own checks
+     - +47.3 (sign-off)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck (66 of 330 windows); 0 from the router
+     - 17,189 (58.0%)
+     - `08_frozen_closure.rst`
+   * - 09
+     - layout of d48878e
+     - frozen layout timed with the kit update's extraction rules, before any edit
+     - +40.2 (sign-off, raised capacitance)
+     - 0
+     - +5.7 (sign-off, FF)
+     - not run
+     - not run
+     - 17,189 (58.0%)
+     - `09_kit_update_whatif.rst`
+   * - 10
+     - d48878e, clean checkout
+     - ECO layout, whole sign-off run, SIGNOFF PASS, own checks
+     - +38.5 (sign-off, raised capacitance)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck (66 of 330 windows); 0 from the router
+     - 17,381 (58.6%)
+     - `10_eco.rst`

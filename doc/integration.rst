@@ -1,0 +1,160 @@
+OSUNA-PME integration notes
+===========================
+
+These notes are for the expander top that places osuna_pme. The block is one flat macro of 216.162 x
+145.530 um with its supply pins on M9 and its signal pins on M4 (west and east edges) and M5 (north and
+south edges). Two databases are handed over, the frozen layout and the ECO layout that takes the kit update.
+They have the same outline, pins, macros and feedthrough stages, and either can be placed. What is seen at
+the ports and registers is specified in OSUNA-PME interface, and the inside is described in OSUNA-PME plan.
+
+Clocks
+------
+
+``clk`` is the 1.1 GHz core clock (909 ps). ``lite_clk`` is ``clk`` divided by two outside the block and
+must be synchronous to it, with every rising edge of ``lite_clk`` aligned at the pins to a rising edge of
+``clk``. The block times the two as related clocks, and the AXI4-Lite slave and ``irq`` run on ``lite_clk``
+alone. A divider at the top therefore has to be balanced so that the two arrive at the pins together,
+within the top's own clock uncertainty. Both pins are on the north edge, near its centre.
+
+The latency from each clock pin to the registers is that of the block's own trees. The table gives the
+mean arrival at the port registers measured by the project's port-skew check on each final database.
+The top's tree should treat the block as a sink with this insertion delay.
+
+==========  ======  =======================  =======================
+Clock       Corner  Frozen layout (run 08)   ECO layout (run 10)
+==========  ======  =======================  =======================
+clk         SS      252.1 ps (239 to 273)                 252.1 ps (239 to 273)
+clk         FF      154.7 ps (146 to 168)                 154.7 ps (146 to 168)
+lite_clk    SS      274.2 ps (270 to 276)                274.2 ps (270 to 276)
+lite_clk    FF      158.7 ps (155 to 161)    158.7 ps (155 to 161)
+==========  ======  =======================  =======================
+
+Scan shift runs both clocks at 200 MHz.
+
+Resets
+------
+
+``rst_n`` resets the core and the AXI4 link, and ``lite_rst_n`` the AXI4-Lite slave and its link. Each is
+asserted asynchronously at its pin and released through a two-flop synchronizer of its own clock. Each can
+be asserted alone, in mid-traffic, and what the block does then is given in OSUNA-PME interface, Resets.
+Each reset must stay low across at least three rising edges of its own clock at the pin. A shorter pulse
+still resets the block, but it acts after the pin is high again and can drop a transfer made in the first
+cycle after the release. Because ``rst_n`` is also the AXI4 link's reset, the fabric port must reset with
+it, and no response of a transaction from before the reset may arrive after it.
+
+The settle interval and the fabric
+----------------------------------
+
+The engine cannot see when the fabric commits a host write. It assumes that a write accepted at a snoop
+port commits within SETTLE cycles, and SETTLE never acts below the parameter SETTLE_MIN, which is 8 cycles
+in both databases (register 0x018 reads it back). The expander must therefore guarantee that the fabric
+commits every host write within 8 ``clk`` cycles of its acceptance at the snoop port. If a write commits
+later than the programmed SETTLE, a round or the final copy can read the line before the write lands, and
+the page is remapped with the old data of that line. No error is reported. A fabric with a longer commit
+time needs the block rebuilt with a larger SETTLE_MIN, or software that programs SETTLE above that time.
+
+Port timing
+-----------
+
+The block is timed with the specification's budgets, counted from the mean clock arrival at the port
+registers. Each group's minimum input delay is 0, and inputs are driven by a BUFx4 and outputs load 5 fF.
+
+================  ===============  ===========================================
+Ports             Clock            Input and output delay (max), both edges
+================  ===============  ===========================================
+``snoop*``        ``clk``          410 ps
+``m_axi_*``       ``clk``          455 ps
+``remap_*``       ``clk``          320 ps
+``s_axil_*``,     ``lite_clk``     910 ps
+``irq``
+``ft_*``          ``clk``          500 ps at each end
+``scan_*``        ``clk``          40% of the period in functional mode; every port 40% of the 5 ns
+                                   period in scan shift
+================  ===============  ===========================================
+
+Every input port has a hold buffer chain of its own where the minimum delay of 0 needed one, so the top
+can drive the pins straight from its registers. The worst hold slack at a port, at the fast corner with
+5% OCV and 8 ps of uncertainty, is +6.9 ps in the frozen layout and +7.0 ps in the ECO
+layout (runs 08 and 10). Flat timing at the top has been measured at 4 to 6 ps worse for hold inside a
+block than the block alone, so the top should keep its own hold margin at these pins. Registers behind
+each port group share one clock arrival within 30 ps of the mean, and the timing views carry the rest.
+
+Feedthrough
+-----------
+
+The 544-bit read-return bus enters on the west edge (``ft_in``) and leaves on the east edge (``ft_out``),
+two ``clk`` cycles later, through two register stages with no reset. Bit *i* is at the same height on
+both edges, bit 0 at the south, spread over the full height of the core on M4. The committed pin order,
+one line a bit with the west and east pin, is the file that both neighbours route to, and it is handed
+over with the views.
+
+Supply and IR drop
+------------------
+
+VDD and VSS are pins on M9 straps over the whole block. The block's grid runs from the M1 and M2 rails
+through M5 and M6 straps to M8 and M9. The static drop inside the block, with the specification's power
+for each macro and the cells' power from the workload run, is 2.06% on VDD and 1.50% on VSS in the frozen layout (run 08)
+and 2.10% on VDD and 1.51% on VSS in the ECO layout (run 10), against the specification's 2.5% a rail. That figure takes the
+supply as ideal at every M9 strap of the block, so the top must reach all of them. The top's own drop at
+the block's pins adds to the block's, and the expander's IR budget must leave the block this share.
+
+Scan
+----
+
+There are 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, enabled by ``scan_en``. Chains 0 to 14
+hold the ``clk`` registers (918 or 919 each) and chain 15 the 93 ``lite_clk`` registers alone. Every flop
+is an SDFHx2, whose QN output feeds the next scan input, so a chain of odd length (chains 14 and 15)
+inverts and the others do not. In scan shift
+every SRAM is held off and every clock gate passes the clock. ``test_mode`` is not used inside the block.
+The resets' synchronizer flops are on the chains, so the tester controls both resets through them.
+
+Views
+-----
+
+``make handoff`` writes the views of both databases, in build/handoff/frozen and build/handoff/eco.
+
+============================  ==========================================================================
+View                          Contents
+============================  ==========================================================================
+osuna_pme.gds                 the layout, with the SRAMs as empty cells of their kit names
+osuna_pme.lef                 the abstract, with every used layer blocked
+osuna_pme_SS/TT/FF.lib        timing views, each written in a session of its own, from the functional
+                              SDC without set_driving_cell
+osuna_pme_SS/TT/FF.spef       parasitics (the kit has one set of extraction rules, so the three are the
+                              same extraction)
+osuna_pme_func/shift.sdc      the constraints of each mode as the timer reads them
+osuna_pme.v                   the final netlist, without taps and fill
+osuna_pme_ft_pin_order.txt    the feedthrough pin order
+============================  ==========================================================================
+
+The SRAM macros of the kit have typical views only. Every figure for a path through a macro, in the
+views and in these notes, is an estimate, and the drop near the macros is an estimate too.
+
+Frozen and ECO databases
+------------------------
+
+The ECO database takes the kit update, which bans the smallest D and scan flops and every full-adder and
+majority cell, and raises wire capacitance on M1 to M7 by 12%. Its views are extracted with the raised
+rules.
+
+============================  ==============================  ==============================
+                              Frozen layout (run 08)          ECO layout (run 10)
+============================  ==============================  ==============================
+Extraction rules              the kit's                       M1 to M7 capacitance x 1.12
+Banned instances              496 (448 FAx1, 48 MAJx2)        0
+Cells without taps and fill   57,455                          59,360
+Utilization                   58.0%                           58.6%
+Setup, func, SS               +47.3 ps                        +38.5 ps
+Hold, FF                      +5.7 ps                         +5.7 ps
+Worst slew, SS                0.234 ns                        0.264 ns
+Static drop, VDD and VSS      2.06%, 1.50%                    2.10%, 1.51%
+Power, workload, TT           92.0 mW                         92.7 mW
+Wire length                   555,760 um                      557,960 um
+Sign-off                      SIGNOFF PASS, 28 passed         SIGNOFF PASS, 29 passed
+============================  ==============================  ==============================
+
+The ECO replaced each full adder by AOI21, OR2, AND2, XOR2 and XNOR2 cells and each majority cell by AO21,
+OR2 and AND2, added 17 buffers and resized 24 cells, moved 6 cells by at most 0.81 um and rerouted 3,286
+nets. Ports, pins, pin order, outline, macros, clock tree and both feedthrough stages are the same in
+both databases, and the ECO netlist is proved equal to the frozen RTL. Both netlists hold the same
+13,864 registers with the same names, so the scan chains and their order are the same too.
