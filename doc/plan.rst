@@ -676,8 +676,11 @@ x1 flops    the x2 of the same family (none in the layout)
 ==========  ===================================================================================
 
 The ECO's sign-off configuration includes the specification's limits and adds three corners whose
-extraction uses the raised rules, and a frozen table that holds the ports, pins, pin order, outline, clock
-tree and the placement of every cell that the ECO does not replace, against the frozen layout's DEF.
+extraction uses the raised rules, and a frozen table that holds the ports, pins, pin order, outline and
+clock tree to the frozen layout's DEF. Placement is not kept whole, because the ECO removes the banned
+cells by design and repair may move a resized cell. The configuration's own goals bound it instead: at
+most the 496 banned cells removed, at most 1% of the frozen layout's 57,455 cells moved, and at most a
+tenth of its 61,000 nets rerouted. Run 10 removed 496, moved 6 and rerouted 3,286.
 
 Protocol model
 --------------
