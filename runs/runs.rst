@@ -118,3 +118,13 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck (66 of 330 windows); 0 from the router
      - 17,381 (58.6%)
      - `10_eco.rst`
+   * - 11
+     - 55407f1 and c902edf (layouts of d48878e)
+     - release runs of both configurations, SIGNOFF PASS
+     - +47.3 and +38.5 (sign-off)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck (66 of 330 windows); 0 from the router
+     - 17,189 and 17,381
+     - `11_release.rst`
