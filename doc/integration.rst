@@ -60,7 +60,7 @@ The block is timed with the specification's budgets, counted from the mean clock
 registers. Each group's minimum input delay is 0, and inputs are driven by a BUFx4 and outputs load 5 fF.
 
 ================  ===============  ===========================================
-Ports             Clock            Input and output delay (max), both edges
+Ports             Clock            Input and output delay (max)
 ================  ===============  ===========================================
 ``snoop*``        ``clk``          410 ps
 ``m_axi_*``       ``clk``          455 ps
@@ -96,7 +96,9 @@ through M5 and M6 straps to M8 and M9. The static drop inside the block, with th
 for each macro and the cells' power from the workload run, is 2.06% on VDD and 1.50% on VSS in the frozen layout (run 08)
 and 2.10% on VDD and 1.51% on VSS in the ECO layout (run 10), against the specification's 2.5% a rail. That figure takes the
 supply as ideal at every M9 strap of the block, so the top must reach all of them. The top's own drop at
-the block's pins adds to the block's, and the expander's IR budget must leave the block this share.
+the block's pins adds to the block's, so the expander's IR budget must leave the block this share. If
+that budget is also 2.5% a rail, measured at the bumps, the top's grid down to the block's pins has 0.40%
+left on VDD (2.8 mV at 0.7 V) and 0.99% on VSS.
 
 Scan
 ----
