@@ -308,18 +308,35 @@ port-skew:
 	  if grep -q '^clock ' $(SKEW_DIR)/port_skew.log; then sed -n '/^clock /,$$p' $(SKEW_DIR)/port_skew.log; \
 	  else tail -n 20 $(SKEW_DIR)/port_skew.log; fi; exit $$status
 
-# hold buffers of the final layout by cause, with the chains in hold_chains.tsv
+# hold buffers of the final layout by cause, with the chains in hold_chains.tsv and a limit on their count where
+# HOLD_LIMIT is given
 HOLD_DIR := build/hold
 HOLD_DB := $(BUILD_DIR)/6_final.odb
+HOLD_LIMIT :=
 
 .PHONY: hold-buffers hold-buffers-bad-input
 
 hold-buffers:
 	@mkdir -p $(HOLD_DIR)
 	@STAGE_DB=$(HOLD_DB) HOLD_DIR=$(HOLD_DIR) $(if $(HOLD_SPEF),HOLD_SPEF=$(HOLD_SPEF)) \
+	  $(if $(HOLD_LIMIT),HOLD_LIMIT=$(HOLD_LIMIT)) \
 	  $(PNR) scripts/hold_buffers.tcl > $(HOLD_DIR)/hold_buffers.log 2>&1; status=$$?; \
 	  if grep -q '^class ' $(HOLD_DIR)/hold_buffers.log; then sed -n '/^class /,$$p' $(HOLD_DIR)/hold_buffers.log; \
 	  else tail -n 20 $(HOLD_DIR)/hold_buffers.log; fi; exit $$status
+
+# hold slack by endpoint class and the clock skew between scan neighbours, with the hops in scan_hops.tsv
+.PHONY: hold-slack hold-slack-bad-input
+
+hold-slack:
+	@mkdir -p $(HOLD_DIR)
+	@STAGE_DB=$(HOLD_DB) HOLD_DIR=$(HOLD_DIR) $(if $(HOLD_SPEF),HOLD_SPEF=$(HOLD_SPEF)) \
+	  $(PNR) scripts/hold_slack.tcl > $(HOLD_DIR)/hold_slack.log 2>&1; status=$$?; \
+	  if grep -q '^Hold slack by endpoint class' $(HOLD_DIR)/hold_slack.log; then \
+	    sed -n '/^Hold slack by endpoint class/,$$p' $(HOLD_DIR)/hold_slack.log; \
+	  else tail -n 20 $(HOLD_DIR)/hold_slack.log; fi; \
+	  if [ $$status -eq 0 ] && tail -n 1 $(HOLD_DIR)/hold_slack.log | grep -q '^HOLD SLACK PASS'; then exit 0; fi; \
+	  grep -q '^HOLD SLACK FAIL' $(HOLD_DIR)/hold_slack.log || echo "HOLD SLACK FAIL: no verdict in $(HOLD_DIR)/hold_slack.log"; \
+	  exit 1
 
 # Each check on its bad input from tests/cases, where it must fail. The inputs are made afresh on every run, and
 # the stage files are no prerequisites, so that this target never starts a layout stage.
@@ -351,6 +368,8 @@ dft-bad-inputs: $(DFT_CELLS)
 	@sed -f tests/cases/outline_wide_die.sed $(BUILD_DIR)/4_place.def > $(CASES_DIR)/outline_wide_die.def
 	@! cmp -s $(BUILD_DIR)/4_place.def $(CASES_DIR)/outline_wide_die.def
 	$(call must_fail,check-floorplan-def DEF_FILE=$(CASES_DIR)/outline_wide_die.def,outline_wide_die,^FAIL  outline)
+	@$(MAKE) --no-print-directory hold-buffers-bad-input
+	@$(MAKE) --no-print-directory hold-slack-bad-input
 
 # a hold buffer with its input cut, which no class can take
 hold-buffers-bad-input:
@@ -358,3 +377,10 @@ hold-buffers-bad-input:
 	@STAGE_DB=$(HOLD_DB) CASE_DB=$(CASES_DIR)/hold_buffer_cut.odb $(PNR) tests/cases/hold_buffer_cut.tcl \
 	  > $(CASES_DIR)/hold_buffer_cut_case.log 2>&1 || { tail -n 20 $(CASES_DIR)/hold_buffer_cut_case.log; exit 1; }
 	$(call must_fail,hold-buffers HOLD_DB=$(CASES_DIR)/hold_buffer_cut.odb HOLD_SPEF=$(basename $(HOLD_DB)).spef HOLD_DIR=$(CASES_DIR)/hold_buffer_cut,hold_buffer_cut,^HOLD FAIL)
+
+# a scan register with its SI pin cut, which breaks its chain
+hold-slack-bad-input:
+	@mkdir -p $(CASES_DIR)
+	@STAGE_DB=$(HOLD_DB) CASE_DB=$(CASES_DIR)/scan_chain_cut.odb $(PNR) tests/cases/scan_chain_cut.tcl \
+	  > $(CASES_DIR)/scan_chain_cut_case.log 2>&1 || { tail -n 20 $(CASES_DIR)/scan_chain_cut_case.log; exit 1; }
+	$(call must_fail,hold-slack HOLD_DB=$(CASES_DIR)/scan_chain_cut.odb HOLD_SPEF=$(basename $(HOLD_DB)).spef HOLD_DIR=$(CASES_DIR)/scan_chain_cut,scan_chain_cut,^HOLD SLACK FAIL: chain [0-9]+ broken)

@@ -1,5 +1,15 @@
 # Hold buffers of a routed layout by cause, with count and area for each class and master
 
+# limit on the count, where one is given
+set hold_limit {}
+if {[info exists ::env(HOLD_LIMIT)] && $::env(HOLD_LIMIT) ne ""} {
+  set hold_limit $::env(HOLD_LIMIT)
+  if {![string is digit -strict $hold_limit]} {
+    puts "HOLD FAIL: HOLD_LIMIT is not a count of buffers: $hold_limit"
+    exit 1
+  }
+}
+
 source flow/corners.tcl
 read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
@@ -489,6 +499,10 @@ if {$total_buffers != $hold_count} {
 }
 if {$unclassified > 0} {
   puts "HOLD FAIL: unclassified hold buffers: $unclassified"
+  exit 1
+}
+if {$hold_limit ne {} && $hold_count > $hold_limit} {
+  puts "HOLD FAIL: $hold_count hold buffers, over the limit of $hold_limit"
   exit 1
 }
 puts "HOLD PASS: every one of the $hold_count hold buffers has a class"
