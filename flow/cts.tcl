@@ -262,6 +262,10 @@ dict for {inst tap} $macro_taps {
 estimate_parasitics -placement
 global_connect
 
+# Scan chains along the tree
+source $flow_dir/restitch.tcl
+estimate_parasitics -placement
+
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

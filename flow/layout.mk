@@ -20,7 +20,7 @@ $(BUILD_DIR)/3_1_scan_swap.odb: $(BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/scan_swap.tcl
 $(BUILD_DIR)/3_2_global_place.odb: $(BUILD_DIR)/3_1_scan_swap.odb $(SDC_FUNC) $(FLOW_DIR)/place.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,place)
 
-$(BUILD_DIR)/3_3_stitch.odb: $(BUILD_DIR)/3_2_global_place.odb $(FLOW_DIR)/stitch.tcl
+$(BUILD_DIR)/3_3_stitch.odb: $(BUILD_DIR)/3_2_global_place.odb $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/scan_registers.tcl
 	$(call layout_stage,stitch)
 
 $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.def $(BUILD_DIR)/4_place.v &: $(BUILD_DIR)/3_3_stitch.odb $(SDC_FUNC) \
@@ -38,7 +38,8 @@ layout-picture: $(BUILD_DIR)/osuna_pme_placed.png $(BUILD_DIR)/osuna_pme_density
 # Clock tree, routing and finishing, at the slow and fast corners
 ROUTE_COMMON := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings.tcl $(SDC_FUNC)
 
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/cts.tcl $(ROUTE_COMMON)
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/scan_registers.tcl \
+    $(ROUTE_COMMON)
 	$(call layout_stage,cts)
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_cts.odb $(FLOW_DIR)/route.tcl $(ROUTE_COMMON)

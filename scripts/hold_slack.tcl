@@ -171,7 +171,7 @@ puts "Each endpoint is counted once, by its worst hold path at the corner. The l
 puts "endpoints whose slack is under 0, 5, 10 and 20 ps."
 
 # Scan registers and the length that the stitch gives each chain
-# The clk registers are cut into chains of equal count in order, and the last chain holds lite_clk alone.
+# The clk registers are cut into chains balanced within one register, and the last chain holds lite_clk alone.
 set scan_registers [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -204,10 +204,16 @@ if {$chain_count < 2} {
 set core_chains [expr {$chain_count - 1}]
 set core_count [dict get $domain_count clk]
 set expected [dict create]
+set shortest [expr {$core_count / $core_chains}]
+set longest [expr {($core_count + $core_chains - 1) / $core_chains}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  dict set expected $chain [expr {($chain + 1) * $core_count / $core_chains - $chain * $core_count / $core_chains}]
+  dict set expected $chain [lsort -unique [list $shortest $longest]]
 }
 dict set expected $core_chains [dict get $domain_count lite_clk]
+set chain_clock [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  dict set chain_clock $chain [expr {$chain < $core_chains ? "clk" : "lite_clk"}]
+}
 
 # Trace
 # From a net, buffers and inverters are followed to the SI pins and scan_out ports that it reaches, with the
@@ -296,6 +302,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     dict set on_chain $name $chain
+    if {[dict exists $domain $name] && [dict get $domain $name] ne [dict get $chain_clock $chain]} {
+      problem "chain $chain holds $name of [dict get $domain $name], not of [dict get $chain_clock $chain]"
+    }
     incr count
     if {$previous ne {}} {
       set holds 0
@@ -310,8 +319,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   dict set traced $chain $count
   if {$fault ne {}} {
     problem "chain $chain broken after $count registers from scan_in: $fault"
-  } elseif {$count != [dict get $expected $chain]} {
-    problem "chain $chain holds $count registers, the stitch gives it [dict get $expected $chain]"
+  } elseif {$count ni [dict get $expected $chain]} {
+    problem "chain $chain holds $count registers, the stitch gives it [join [dict get $expected $chain] { or }]"
   }
 }
 if {[dict size $on_chain] != [dict size $scan_registers]} {
@@ -427,13 +436,13 @@ set keys [concat [lsort -integer [dict keys $traced]] all]
 foreach key $keys {
   set entry [expr {[dict exists $sums $key] ? [dict get $sums $key] : {}}]
   if {$key eq "all"} {
-    set want [tcl::mathop::+ {*}[dict values $expected]]
+    set want [expr {$core_count + [dict get $domain_count lite_clk]}]
     set found [tcl::mathop::+ {*}[dict values $traced]]
   } else {
-    set want [dict get $expected $key]
+    set want [join [dict get $expected $key] /]
     set found [dict get $traced $key]
   }
-  puts [format "%-5s %9d %9d %6d %6d %6d %6d %6d %6d %7s %7s %7s %7s %7s %7d %8d" $key $want $found [field $entry hops] \
+  puts [format "%-5s %9s %9d %6d %6d %6d %6d %6d %6d %7s %7s %7s %7s %7s %7d %8d" $key $want $found [field $entry hops] \
     [field $entry "same leaf"] [field $entry "later 5"] [field $entry "later 15"] [field $entry "later more"] \
     [field $entry earlier] [mean [field $entry "later skew" {}]] [extreme max [field $entry skew {}]] \
     [mean [field $entry "timer skew" {}]] [extreme max [field $entry "timer skew" {}]] \
