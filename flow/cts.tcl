@@ -289,7 +289,8 @@ puts "Tree: setup slack [corner_slack slow max] (slow), hold slack [corner_slack
 # Repair at both corners
 # The hold margin covers the difference between these estimates and extracted wires at the fast corner.
 repair_design
-repair_timing -setup_margin 10 -hold_margin 5
+repair_timing -setup -setup_margin 10
+repair_hold -setup_margin 10 -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement -verbose
 

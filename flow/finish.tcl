@@ -9,6 +9,16 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $flow_dir/settings.tcl
 
+# Hold on extracted wires
+# Global routes misjudge the port paths by a few ps, since the mean clock arrival that their input
+# delays count from moves too. Hold is therefore repaired once more on extracted wires, where it
+# misses the margin only.
+define_process_corner -ext_model_index 0 X
+unset_dont_use $hold_cells
+repair_routed_timing -extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules] \
+  -setup_margin 5 -hold_margin 7 -hold_args {-hold_missed_only}
+set_dont_use $hold_cells
+
 # Fill
 # Plain fillers only, since decap cells dropped in after routing can break spacing to the wires. Each
 # gap takes fillers of the threshold voltage of its neighbours, so all three are offered.
@@ -30,7 +40,6 @@ write_verilog -remove_cells {TAPCELL_* FILLER*} $build_dir/6_final.v
 
 # Timing on extracted wires
 # Extraction drops the router's patches in memory, so it follows the writes above.
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
