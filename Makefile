@@ -231,6 +231,8 @@ frozen-checks: $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_fi
 	$(MAKE) port-skew SKEW_DB=$(BUILD_DIR)/6_final.odb || status=1; \
 	$(MAKE) vt-share VT_DEF=$(BUILD_DIR)/6_final.def || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) hold-buffers HOLD_DB=$(BUILD_DIR)/6_final.odb HOLD_LIMIT=$(HOLD_BUDGET) || status=1; \
+	$(MAKE) hold-slack HOLD_DB=$(BUILD_DIR)/6_final.odb || status=1; \
 	exit $$status
 
 signoff-early: $(BUILD_DIR)/$(LAST_STAGE).def
@@ -313,6 +315,8 @@ port-skew:
 HOLD_DIR := build/hold
 HOLD_DB := $(BUILD_DIR)/6_final.odb
 HOLD_LIMIT :=
+# at most half of release 1.0's 6,725 hold buffers (run 08), in both layouts
+HOLD_BUDGET := 3362
 
 .PHONY: hold-buffers hold-buffers-bad-input
 
@@ -377,6 +381,7 @@ hold-buffers-bad-input:
 	@STAGE_DB=$(HOLD_DB) CASE_DB=$(CASES_DIR)/hold_buffer_cut.odb $(PNR) tests/cases/hold_buffer_cut.tcl \
 	  > $(CASES_DIR)/hold_buffer_cut_case.log 2>&1 || { tail -n 20 $(CASES_DIR)/hold_buffer_cut_case.log; exit 1; }
 	$(call must_fail,hold-buffers HOLD_DB=$(CASES_DIR)/hold_buffer_cut.odb HOLD_SPEF=$(basename $(HOLD_DB)).spef HOLD_DIR=$(CASES_DIR)/hold_buffer_cut,hold_buffer_cut,^HOLD FAIL)
+	$(call must_fail,hold-buffers HOLD_DB=$(HOLD_DB) HOLD_LIMIT=1 HOLD_DIR=$(CASES_DIR)/hold_limit_1,hold_limit_1,^HOLD FAIL: [0-9]+ hold buffers$(comma) over the limit of 1)
 
 # a scan register with its SI pin cut, which breaks its chain
 hold-slack-bad-input:

@@ -90,6 +90,8 @@ eco-checks: $(ECO_DIR)/5_final.v $(ECO_DIR)/5_final.odb $(ECO_DIR)/5_final.def
 	$(MAKE) port-skew SKEW_DB=$(ECO_DIR)/5_final.odb SKEW_DIR=$(ECO_DFT_DIR)/skew || status=1; \
 	$(MAKE) vt-share VT_DEF=$(ECO_DIR)/5_final.def || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(ECO_DIR)/5_final.odb || status=1; \
+	$(MAKE) hold-buffers HOLD_DB=$(ECO_DIR)/5_final.odb HOLD_DIR=$(ECO_DFT_DIR)/hold HOLD_LIMIT=$(HOLD_BUDGET) || status=1; \
+	$(MAKE) hold-slack HOLD_DB=$(ECO_DIR)/5_final.odb HOLD_DIR=$(ECO_DFT_DIR)/hold || status=1; \
 	exit $$status
 
 # The banned-cell count must fail on the frozen netlist, which still holds the banned cells.
