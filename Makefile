@@ -321,6 +321,19 @@ hold-buffers:
 	  if grep -q '^class ' $(HOLD_DIR)/hold_buffers.log; then sed -n '/^class /,$$p' $(HOLD_DIR)/hold_buffers.log; \
 	  else tail -n 20 $(HOLD_DIR)/hold_buffers.log; fi; exit $$status
 
+# hold paths of the input port groups taken apart, with the setup room around their first registers
+PORT_HOLD_DIR := build/ports
+
+.PHONY: port-hold port-hold-bad-inputs
+
+port-hold:
+	@mkdir -p $(PORT_HOLD_DIR)
+	@STAGE_DB=$(HOLD_DB) PORT_HOLD_DIR=$(PORT_HOLD_DIR) $(if $(HOLD_SPEF),HOLD_SPEF=$(HOLD_SPEF)) \
+	  $(if $(PORT_GROUPS),PORT_GROUPS=$(PORT_GROUPS)) \
+	  $(PNR) scripts/port_hold.tcl > $(PORT_HOLD_DIR)/port_hold.log 2>&1; status=$$?; \
+	  if grep -q '^Hold at FF' $(PORT_HOLD_DIR)/port_hold.log; then sed -n '/^Hold at FF/,$$p' $(PORT_HOLD_DIR)/port_hold.log; \
+	  else tail -n 20 $(PORT_HOLD_DIR)/port_hold.log; fi; exit $$status
+
 # Each check on its bad input from tests/cases, where it must fail. The inputs are made afresh on every run, and
 # the stage files are no prerequisites, so that this target never starts a layout stage.
 CASES_DIR := $(DFT_DIR)/cases
@@ -358,3 +371,12 @@ hold-buffers-bad-input:
 	@STAGE_DB=$(HOLD_DB) CASE_DB=$(CASES_DIR)/hold_buffer_cut.odb $(PNR) tests/cases/hold_buffer_cut.tcl \
 	  > $(CASES_DIR)/hold_buffer_cut_case.log 2>&1 || { tail -n 20 $(CASES_DIR)/hold_buffer_cut_case.log; exit 1; }
 	$(call must_fail,hold-buffers HOLD_DB=$(CASES_DIR)/hold_buffer_cut.odb HOLD_SPEF=$(basename $(HOLD_DB)).spef HOLD_DIR=$(CASES_DIR)/hold_buffer_cut,hold_buffer_cut,^HOLD FAIL)
+
+# a group whose pattern matches no port, and a port buffer with its output cut
+port-hold-bad-inputs: CASES_DIR := $(PORT_HOLD_DIR)/cases
+port-hold-bad-inputs:
+	@mkdir -p $(CASES_DIR)
+	@STAGE_DB=$(HOLD_DB) CASE_DB=$(CASES_DIR)/port_buffer_cut.odb $(PNR) tests/cases/port_buffer_cut.tcl \
+	  > $(CASES_DIR)/port_buffer_cut_case.log 2>&1 || { tail -n 20 $(CASES_DIR)/port_buffer_cut_case.log; exit 1; }
+	$(call must_fail,port-hold PORT_GROUPS=tests/cases/port_group_no_match.tcl PORT_HOLD_DIR=$(CASES_DIR)/port_group_no_match,port_group_no_match,^  group m_axi_rdata: .* matches no input port)
+	$(call must_fail,port-hold HOLD_DB=$(CASES_DIR)/port_buffer_cut.odb HOLD_SPEF=$(basename $(HOLD_DB)).spef PORT_HOLD_DIR=$(CASES_DIR)/port_buffer_cut,port_buffer_cut,^  ft_in\[0\]: no hold path at FF)
