@@ -342,6 +342,19 @@ hold-slack:
 	  grep -q '^HOLD SLACK FAIL' $(HOLD_DIR)/hold_slack.log || echo "HOLD SLACK FAIL: no verdict in $(HOLD_DIR)/hold_slack.log"; \
 	  exit 1
 
+# hold paths of the input port groups taken apart, with the setup room around their first registers
+PORT_HOLD_DIR := build/ports
+
+.PHONY: port-hold port-hold-bad-inputs
+
+port-hold:
+	@mkdir -p $(PORT_HOLD_DIR)
+	@STAGE_DB=$(HOLD_DB) PORT_HOLD_DIR=$(PORT_HOLD_DIR) $(if $(HOLD_SPEF),HOLD_SPEF=$(HOLD_SPEF)) \
+	  $(if $(PORT_GROUPS),PORT_GROUPS=$(PORT_GROUPS)) \
+	  $(PNR) scripts/port_hold.tcl > $(PORT_HOLD_DIR)/port_hold.log 2>&1; status=$$?; \
+	  if grep -q '^Hold at FF' $(PORT_HOLD_DIR)/port_hold.log; then sed -n '/^Hold at FF/,$$p' $(PORT_HOLD_DIR)/port_hold.log; \
+	  else tail -n 20 $(PORT_HOLD_DIR)/port_hold.log; fi; exit $$status
+
 # Each check on its bad input from tests/cases, where it must fail. The inputs are made afresh on every run, and
 # the stage files are no prerequisites, so that this target never starts a layout stage.
 CASES_DIR := $(DFT_DIR)/cases
@@ -389,3 +402,12 @@ hold-slack-bad-input:
 	@STAGE_DB=$(HOLD_DB) CASE_DB=$(CASES_DIR)/scan_chain_cut.odb $(PNR) tests/cases/scan_chain_cut.tcl \
 	  > $(CASES_DIR)/scan_chain_cut_case.log 2>&1 || { tail -n 20 $(CASES_DIR)/scan_chain_cut_case.log; exit 1; }
 	$(call must_fail,hold-slack HOLD_DB=$(CASES_DIR)/scan_chain_cut.odb HOLD_SPEF=$(basename $(HOLD_DB)).spef HOLD_DIR=$(CASES_DIR)/scan_chain_cut,scan_chain_cut,^HOLD SLACK FAIL: chain [0-9]+ broken)
+
+# a group whose pattern matches no port, and a port buffer with its output cut
+port-hold-bad-inputs: CASES_DIR := $(PORT_HOLD_DIR)/cases
+port-hold-bad-inputs:
+	@mkdir -p $(CASES_DIR)
+	@STAGE_DB=$(HOLD_DB) CASE_DB=$(CASES_DIR)/port_buffer_cut.odb $(PNR) tests/cases/port_buffer_cut.tcl \
+	  > $(CASES_DIR)/port_buffer_cut_case.log 2>&1 || { tail -n 20 $(CASES_DIR)/port_buffer_cut_case.log; exit 1; }
+	$(call must_fail,port-hold PORT_GROUPS=tests/cases/port_group_no_match.tcl PORT_HOLD_DIR=$(CASES_DIR)/port_group_no_match,port_group_no_match,^  group m_axi_rdata: .* matches no input port)
+	$(call must_fail,port-hold HOLD_DB=$(CASES_DIR)/port_buffer_cut.odb HOLD_SPEF=$(basename $(HOLD_DB)).spef PORT_HOLD_DIR=$(CASES_DIR)/port_buffer_cut,port_buffer_cut,^  ft_in\[0\]: no hold path at FF)
