@@ -411,3 +411,28 @@ port-hold-bad-inputs:
 	  > $(CASES_DIR)/port_buffer_cut_case.log 2>&1 || { tail -n 20 $(CASES_DIR)/port_buffer_cut_case.log; exit 1; }
 	$(call must_fail,port-hold PORT_GROUPS=tests/cases/port_group_no_match.tcl PORT_HOLD_DIR=$(CASES_DIR)/port_group_no_match,port_group_no_match,^  group m_axi_rdata: .* matches no input port)
 	$(call must_fail,port-hold HOLD_DB=$(CASES_DIR)/port_buffer_cut.odb HOLD_SPEF=$(basename $(HOLD_DB)).spef PORT_HOLD_DIR=$(CASES_DIR)/port_buffer_cut,port_buffer_cut,^  ft_in\[0\]: no hold path at FF)
+
+# hold cell candidates from the kit's Liberty and LEF, and the cells that the flow's settings bar
+CELLS_DIR := build/cells
+HOLD_CELL_FAMILIES := HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2 BUFx3 BUFx4 BUFx4f BUFx5
+HOLD_CELL_LIBERTY := $(KIT_LIB_DIR)
+
+.PHONY: hold-cells hold-cells-bad-input
+
+hold-cells:
+	@mkdir -p $(CELLS_DIR)
+	python3 scripts/hold_cells.py --liberty-dir $(HOLD_CELL_LIBERTY) --lef-dir $(PLATFORM_DIR)/lef \
+	  --settings flow/settings.tcl --out $(CELLS_DIR)/hold_cells.txt $(HOLD_CELL_FAMILIES)
+
+# A family that the kit does not have, and the kit's Liberty with one table of BUFx2 taken out
+HOLD_TABLE_LIBERTY := asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib
+
+hold-cells-bad-input: CASES_DIR := $(CELLS_DIR)/cases
+hold-cells-bad-input:
+	@mkdir -p $(CASES_DIR)/liberty
+	@ln -sf $(KIT_LIB_DIR)/* $(CASES_DIR)/liberty/
+	@rm $(CASES_DIR)/liberty/$(HOLD_TABLE_LIBERTY).gz
+	@zcat $(KIT_LIB_DIR)/$(HOLD_TABLE_LIBERTY).gz | sed -f tests/cases/hold_table_missing.sed > $(CASES_DIR)/liberty/$(HOLD_TABLE_LIBERTY)
+	@! zcat $(KIT_LIB_DIR)/$(HOLD_TABLE_LIBERTY).gz | cmp -s - $(CASES_DIR)/liberty/$(HOLD_TABLE_LIBERTY)
+	$(call must_fail,hold-cells CELLS_DIR=$(CASES_DIR)/hold_cell_unknown HOLD_CELL_FAMILIES="$(shell grep -v '^#' tests/cases/hold_cell_unknown.txt)",hold_cell_unknown,^HOLD CELLS FAIL: .*HB5xp67)
+	$(call must_fail,hold-cells CELLS_DIR=$(CASES_DIR)/hold_table_missing HOLD_CELL_LIBERTY=$(CASES_DIR)/liberty,hold_table_missing,^HOLD CELLS FAIL: .*BUFx2_ASAP7_75t_R cell_fall)
