@@ -2,13 +2,17 @@
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The platform's list, the scan flops that only the swap places, and the two Q-output flops that have no scan twin.
-# SLVT stays with synthesis, which keeps it under the specification's 25% share.
+# Cells barred from repair
+# Drives under x1 (xp) are weak for their size, and synthesis bars them too. NAND2x1p5 and NOR2x1p5 add
+# little between x1 and x2, and the Liberty of NAND2x1p5 allows it half the load of NAND2x1. Scan flops
+# are placed by the swap alone, clock gates stay as synthesis and the RTL place them, and DFFHQx4 and
+# DFFLQx4 have no scan twin with a Q pin. SLVT stays with synthesis, which keeps it under the
+# specification's 25% share.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_SL}
 
 # Hold cells
-# The kit's hold buffers are freed only while hold is repaired, so that setup and slew repair keep to
-# buffers that are sized by drive.
+# The kit's hold buffers fall under the xp bar. Hold repair frees them around its own calls only,
+# because setup repair takes HB1xp67 as a small buffer wherever it is free.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 proc repair_hold {args} {
   unset_dont_use $::hold_cells
