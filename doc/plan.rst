@@ -403,6 +403,28 @@ Clock gates are pme_clock_gate cells (ICGx2) with their test enable on scan_en, 
 shift every SRAM wrapper holds its macro's enables off with scan_en, so shifting neither writes nor reads a
 macro. A shift simulation passes a pattern through every chain.
 
+The chains are stitched twice. After global placement they are stitched by location, in 15 columns of 918
+or 919 registers, so that the placed design and its checks already have complete chains. Once the clock
+trees stand, and before any hold repair, the clock tree stage stitches them again along the tree. A hop
+from one register's QN to the next register's SI is a hold path whose launch and capture clocks share the
+tree down to the net where their branches part, and only the part below that net carries the 5% derate.
+Two registers on one leaf net share everything but their last wire, so their hop meets hold with no delay
+cell. Registers in different leaves of one branch share most of it. The second stitch therefore walks
+each tree depth first from its root: at every net it takes the registers on that net, in nearest-first
+order from where the chain stands, and the branches below it, the latest first by their registers' mean
+arrival. The clk walk is cut into 15 runs of 918 or 919 registers, which go to chains 0 to 14 from west to
+east as their ports stand on the north edge, and chain 15 takes the lite_clk walk. No chain may end on a
+synchronizer's first stage, so such a register moves off the end, as in the first stitch. The scan ports
+stay where they are.
+
+The walk puts capture later than launch only where two branches meet, and there by at most the spread of
+arrivals within the branches. In the frozen layout of run 12, 13,030 of the 13,848 hops lie on one leaf
+net. Of the 818 hops between leaves, 312 capture later than they launch, 21 of them by more than 5 ps and
+none by more than 12 ps, and every one of them meets hold. A strict order by arrival
+across branches would take the hops away from shared branches and lengthen the scan wires, so it is not
+used. The layout has 10 hold cells on scan inputs, against 3,834 in release 1.0 (run 08), and its worst
+SI hold slack at FF is +7.3 ps.
+
 Floorplan
 ---------
 
@@ -508,9 +530,10 @@ Clock tree
 The clocks enter at the north centre. The macros' clock pins are tapped about 50 ps ahead of the flops that
 drive them at the slow corner (36 ps for u_buffer0 in the frozen layout). Paths out of the macros gain that
 lead and paths into them lose it. The lead shrinks with the tree at the fast corner, to between -3 and +10 ps
-once derated, so it does not meet the macros' 50 ps input hold alone there. Hold repair adds short delay
-chains of one or two buffers on 193 of about 2,100 macro input pins (215 buffers, 16 um2, half of them on
-u_buffer0), as run 08 records.
+once derated, so it does not meet the macros' 50 ps input hold alone there. In release 1.0 hold repair
+added short delay chains of one or two buffers on 193 of about 2,100 macro input pins (215 buffers, 16
+um2, half of them on u_buffer0), as run 08 records. Repair that pads only the ends that miss, with the hold
+cells, leaves 18 cells on 17 macro inputs, 16 of them on the metadata macro (run 12).
 
 Power grid and IR drop
 ----------------------
@@ -559,6 +582,106 @@ The snoop input during a hold is the tightest port path. It compares 28 bits at 
 and feeds the ready flop in about 450 ps. Inside, a macro read leaves (909 - 27 - 240) / 1.05 = 611 ps to the
 next flop, or 659 ps with the early clock tap, so macro outputs are registered before any logic (estimates).
 SLVT cells are at most 25% of all cells, for the expander's idle leakage budget. LVT is unrestricted.
+
+Hold at the inputs
+~~~~~~~~~~~~~~~~~~
+
+Every input has a minimum delay of 0 from the mean clock arrival, which the constraints take from a
+reference register near the mean. The input path therefore launches on that register's early clock and is
+captured on the port register's late clock, and because the two clocks are named through a reference pin
+the timer removes none of the pessimism on the tree they share. At FF, with a mean insertion delay of about
+155 ps, the two 5% derates alone ask for about 25 ps. Hold time and uncertainty add 14.4 ps, while the port
+registers sit within a few ps of the mean. The port buffer covers about 18 ps, so a feedthrough or read
+data bit needs about 20 ps more, and up to 33 ps (``make port-hold`` on the layout of run 08):
+
+==============  ============  ============  =============  ============  ============  ==========
+Group           Derates (ps)  Capture late  Hold time and  Port buffer   Short by      Worst (ps)
+                              of mean (ps)  uncertainty    and wire (ps) (ps, mean)
+==============  ============  ============  =============  ============  ============  ==========
+ft_in           25.2          1.3           14.4           20.1          20.3          32.6
+m_axi_rdata     25.2          0.1           14.4           21.0          18.2          31.0
+snoop           26.1          7.5           14.5           21.3          25.7
+s_axil          20.7          -0.5          13.0           18.0          6.1
+==============  ============  ============  =============  ============  ============  ==========
+
+Release 1.0 met these with chains of two or three BUFx2 and BUFx4 cells, 2.7 a bit on ft_in. A single
+HB3xp67 or HB4xp67 gives 29 to 37 ps at FF, so with the hold cells (Hold cells, below) one cell a bit
+is enough. Clocking the first registers earlier than the mean would be the other way. The port skew
+bound of 30 ps holds at every corner, a shift at SS is about 1.6 times the same shift at FF, and some
+feedthrough registers already sit 8.6 ps early at SS, so the bound leaves at most 13 ps at FF on ft_in
+and 14 ps on the read data. That is less than the paths need. On the read data it would also leave the R
+registers' own hold into the copy buffer with 1 ps. A trial layout that asked the tree for the
+feedthrough registers 25 ps early kept 552 hold cells on ft_in, against 574 without, and lost 13 ps of
+setup, so the tree keeps the port registers at the mean.
+
+Hold cells
+~~~~~~~~~~
+
+A scan hop needs 0 to 20 ps of hold delay at FF and an input port 15 to 40 ps. The kit has four hold
+buffers for this, HB1xp67 to HB4xp67, which the platform's pattern ``*xp*_ASAP7*`` bars together with
+the weak logic cells, so every hold buffer of release 1.0 was a BUFx2 or BUFx4. ``make hold-cells`` reads
+the candidates from the kit's Liberty and LEF (build/cells/hold_cells.txt). Each cell drives an SDFHx2 SI
+pin and 0.5 fF of wire, from 10 ps of input slew at FF and 20 ps at SS. Hold is gained on the faster edge
+at FF, setup is lost on the slower edge at SS, and the last column is the setup paid at SS for each ps of
+hold. Energy is the internal energy per transition at FF, and leakage is taken at TT.
+
+=======  ======  =====  ==========  ===========  ======  =======  ======  =====  =====
+Cell     Area    Input  FF rise,    SS rise,     Energy  Leakage  ps/um2  ps/fJ  SS/FF
+(RVT)    (um2)   (fF)   fall (ps)   fall (ps)    (fJ)    (pW)
+=======  ======  =====  ==========  ===========  ======  =======  ======  =====  =====
+HB1xp67  0.0583  0.338  16.7, 17.1  35.1, 36.5   0.144   51       286     116    2.19
+HB2xp67  0.0729  0.517  23.9, 26.1  49.6, 57.4   0.156   42       327     153    2.40
+HB3xp67  0.0875  0.661  31.7, 36.4  65.3, 80.8   0.168   40       363     189    2.55
+HB4xp67  0.1021  0.802  40.4, 47.8  82.7, 106.4  0.180   40       396     225    2.63
+BUFx2    0.0729  0.577  13.9, 14.6  28.4, 31.7   0.321   136      191     43     2.28
+BUFx3    0.0875  0.694  12.8, 13.5  26.1, 29.2   0.467   205      146     27     2.28
+BUFx4    0.1021  0.582  17.9, 18.9  35.1, 41.3   0.584   239      175     31     2.31
+=======  ======  =====  ==========  ===========  ======  =======  ======  =====  =====
+
+Each HB cell has the area of a BUF cell and gives 1.7 to 2.5 times its delay for a third to a half of its
+energy and a sixth to a third of its leakage. One HB1xp67 or HB2xp67 covers a scan hop, and one HB3xp67
+or HB4xp67 an input port, where BUFx2 needs up to four. The price is a little more setup per ps of hold
+(2.63 against 2.28), which shows only on port paths. The LVT views are about 15% faster at FF and leak
+about ten times more, so they add nothing for hold. BUFx4f and BUFx5 give less delay than BUFx4 for more
+area. The BUF tables start at 1.44 fF (2.88 fF for BUFx4), so their figures at these small loads are
+extended along the first segment, as the timer does. In the LEF the HB cells have both pins on M1 with
+BUFx2's input shape, and a via reaches the output from all six M2 tracks of the row. HB4xp67's input
+reaches three tracks instead of four.
+
+Hold repair therefore uses HB1xp67 to HB4xp67 in RVT and nothing else new. The settings keep them barred
+and list them in ``hold_cells``, and every stage that repairs hold runs setup repair first and then hold
+repair between ``unset_dont_use`` and ``set_dont_use`` of that list. Freed for a whole stage, they were
+taken by setup repair too, as 155 small buffers. Hold repair repeats the stage's setup margin, since
+without it the clock tree stage spent its setup slack down to +2.4 ps. It pads only the ends that miss
+its margin (5 ps after the tree, 8 ps on global routes), and a last hold repair on extracted wires after
+detailed routing, at 7 ps, takes up what global routes misjudge. Global routing and detailed routing stay
+as clean as in release 1.0 (run 12).
+
+The settings bar the other families for these reasons. Of the 606 cells in the Liberty that the flow
+reads, the patterns bar 368, 166 of them in RVT or LVT.
+
+====================================  ==================  =====  =======================================
+Families, each in R, L and SL         Pattern             Cells  Reason
+====================================  ==================  =====  =======================================
+NAND2x1p5, NOR2x1p5                   ``*x1p*_ASAP7*``    6      little between x1 and x2, and the
+                                                                 Liberty lets NAND2x1p5 drive 23 fF,
+                                                                 half the limit of NAND2x1
+38 AOI and OAI, 13 NAND and NOR       ``*xp*_ASAP7*``     153    weak drive for their size and a load
+                                                                 limit of 23 fF, and synthesis bars
+                                                                 them too
+INVxp33, INVxp67                      ``*xp*_ASAP7*``     6      as wide as INVx1, and INVxp33 is 2.7
+                                                                 times slower into 8 fF at SS
+HAxp5, MAJIxp5, XOR2xp5, XNOR2xp5     ``*xp*_ASAP7*``     12     weak drive, and the kit update bans
+                                                                 MAJIxp5
+HB1xp67 to HB4xp67                    ``*xp*_ASAP7*``     12     freed in RVT for hold repair alone
+SDFHx1 to SDFHx4, SDFLx1 to SDFLx4    ``SDF*``            24     placed by the scan swap alone
+ten ICG families                      ``ICG*``            30     clock gates stay as synthesis and the
+                                                                 RTL place them
+DFFHQx4, DFFLQx4                      ``DFFHQx4_*`` and   6      no scan twin with a Q pin
+                                      ``DFFLQx4_*``
+every SLVT cell                       ``*_ASAP7_75t_SL``  202    SLVT stays with synthesis, under the
+                                                                 specification's 25% share
+====================================  ==================  =====  =======================================
 
 Kit update
 ----------
