@@ -29,6 +29,8 @@ REFERENCE_CMD = $(SYNTH) ref --threads $(THREADS) --top $(TOP) $(addprefix -G ,$
 # place and route (laypnr), run as $(PNR) SCRIPT.tcl
 PNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+export LAYOUT_HOOKS
 
 # equivalence (eqcheck), with the job written from tools/eqcheck.yaml
 EQUIV := eqcheck
