@@ -290,7 +290,7 @@ puts "Tree: setup slack [corner_slack slow max] (slow), hold slack [corner_slack
 # The hold margin covers the difference between these estimates and extracted wires at the fast corner.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_hold -setup_margin 10 -hold_margin 5 -hold_missed_only
+repair_hold -setup_margin 10 -hold_margin 5
 detailed_placement
 check_placement -verbose
 

@@ -14,10 +14,7 @@ source $flow_dir/settings.tcl
 # delays count from moves too. Hold is therefore repaired once more on extracted wires, where it
 # misses the margin only.
 define_process_corner -ext_model_index 0 X
-unset_dont_use $hold_cells
-repair_routed_timing -extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules] \
-  -setup_margin 5 -hold_margin 7 -hold_args {-hold_missed_only}
-set_dont_use $hold_cells
+repair_hold_extracted $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules 5 7
 
 # Fill
 # Plain fillers only, since decap cells dropped in after routing can break spacing to the wires. Each

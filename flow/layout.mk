@@ -1,7 +1,7 @@
 # Layout stages from floorplan to detailed placement, each reading the database of the stage before
 
 FLOW_DIR := flow
-LAYOUT_COMMON := $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/settings.tcl
+LAYOUT_COMMON := $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/settings.tcl $(LAYOUT_HOOKS)
 
 define layout_stage
 	@mkdir -p $(BUILD_DIR)
@@ -36,7 +36,7 @@ $(BUILD_DIR)/osuna_pme_placed.png $(BUILD_DIR)/osuna_pme_density.png &: $(BUILD_
 layout-picture: $(BUILD_DIR)/osuna_pme_placed.png $(BUILD_DIR)/osuna_pme_density.png
 
 # Clock tree, routing and finishing, at the slow and fast corners
-ROUTE_COMMON := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings.tcl $(SDC_FUNC)
+ROUTE_COMMON := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings.tcl $(LAYOUT_HOOKS) $(SDC_FUNC)
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/scan_registers.tcl \
     $(ROUTE_COMMON)

@@ -27,7 +27,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
-repair_hold -setup_margin 5 -hold_margin 8 -hold_missed_only
+repair_hold -setup_margin 5 -hold_margin 8
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_repaired.rpt

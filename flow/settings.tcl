@@ -14,11 +14,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t
 # The kit's hold buffers fall under the xp bar. Hold repair frees them around its own calls only,
 # because setup repair takes HB1xp67 as a small buffer wherever it is free.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-proc repair_hold {args} {
-  unset_dont_use $::hold_cells
-  repair_timing -hold {*}$args
-  set_dont_use $::hold_cells
+
+# repair_hold and repair_hold_extracted, which free the hold cells around the router's hold repair
+if {![info exists ::env(LAYOUT_HOOKS)]} {
+  error "settings: LAYOUT_HOOKS names no file of hold repair commands"
 }
+source $::env(LAYOUT_HOOKS)
 
 # Threads, fixed by the caller so that runs repeat exactly
 if {[info exists ::env(THREADS)]} {
