@@ -606,13 +606,15 @@ s_axil          20.7          -0.5          13.0           18.0          6.1
 
 Release 1.0 met these with chains of two or three BUFx2 and BUFx4 cells, 2.7 a bit on ft_in. A single
 HB3xp67 or HB4xp67 gives 29 to 37 ps at FF, so with the hold cells (Hold cells, below) one cell a bit
-is enough. Clocking the first registers earlier than the mean would be the other way. The port skew
-bound of 30 ps holds at every corner, a shift at SS is about 1.6 times the same shift at FF, and some
-feedthrough registers already sit 8.6 ps early at SS, so the bound leaves at most 13 ps at FF on ft_in
-and 14 ps on the read data. That is less than the paths need. On the read data it would also leave the R
-registers' own hold into the copy buffer with 1 ps. A trial layout that asked the tree for the
-feedthrough registers 25 ps early kept 552 hold cells on ft_in, against 574 without, and lost 13 ps of
-setup, so the tree keeps the port registers at the mean.
+is enough on most bits. Run 12 has 617 on the 544 feedthrough bits and 322 on m_axi. Clocking the first registers earlier than the mean would be the other way. The project's port
+skew check holds every port register within 30 ps of its clock's mean at every corner, the tighter of the
+two readings of the specification's limit (sign-off takes 5% of the period, 45 ps). A shift at SS is about
+1.6 times the same shift at FF, and some feedthrough registers already sit 8.6 ps early at SS, so 30 ps
+leaves at most 13 ps at FF on ft_in and 14 ps on the read data, less than the paths need. On the read data
+it would also leave the R registers' own hold into the copy buffer with 1 ps. A trial layout that asked the
+tree for the feedthrough registers 25 ps early kept 552 hold cells on ft_in, against 613 without, raised
+the tree's skew from 24 to 39 ps, needed 390 more cells on the SRAM inputs and lost 13 ps of setup (run
+12), so the tree keeps the port registers at the mean.
 
 Hold cells
 ~~~~~~~~~~

@@ -128,3 +128,14 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck (66 of 330 windows); 0 from the router
      - 17,189 and 17,381
      - `11_release.rst`
+   * - 12
+     - bd6b2d3, clean checkout
+     - both layouts rebuilt with the second scan stitch and the hold cells, whole sign-off runs, SIGNOFF PASS,
+       own checks
+     - +39.1 and +36.9 (sign-off)
+     - 0
+     - +5.7 and +5.5 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 16,741 (56.5%) and 16,933 (57.1%)
+     - `12_hold_recovery.rst`
