@@ -17,17 +17,22 @@ alone. A divider at the top therefore has to be balanced so that the two arrive 
 within the top's own clock uncertainty. Both pins are on the north edge, near its centre.
 
 The latency from each clock pin to the registers is that of the block's own trees. The table gives the
-mean arrival at the port registers measured by the project's port-skew check on each final database.
-The top's tree should treat the block as a sink with this insertion delay.
+mean arrival at the registers, with the earliest and the latest, measured by the project's port-skew
+check (``make port-skew``) on each final database of release 1.1. The top's tree should treat the block
+as a sink with this insertion delay.
 
-==========  ======  =======================  =======================
-Clock       Corner  Frozen layout (run 08)   ECO layout (run 10)
-==========  ======  =======================  =======================
-clk         SS      252.1 ps (239 to 273)                 252.1 ps (239 to 273)
-clk         FF      154.7 ps (146 to 168)                 154.7 ps (146 to 168)
-lite_clk    SS      274.2 ps (270 to 276)                274.2 ps (270 to 276)
-lite_clk    FF      158.7 ps (155 to 161)    158.7 ps (155 to 161)
-==========  ======  =======================  =======================
+==========  ======  ==========================  ==========================
+Clock       Corner  Frozen layout (run 12)      ECO layout (run 12)
+==========  ======  ==========================  ==========================
+clk         SS      253.9 ps (239 to 275)       254.0 ps (239 to 275)
+clk         FF      156.3 ps (147 to 169)       156.3 ps (147 to 169)
+lite_clk    SS      273.9 ps (270 to 276)       273.9 ps (270 to 276)
+lite_clk    FF      158.6 ps (155 to 161)       158.6 ps (155 to 161)
+==========  ======  ==========================  ==========================
+
+Release 1.0 gave 252.1 and 154.7 ps for clk and 274.2 and 158.7 ps for lite_clk, in both layouts (runs
+08 and 10). The port registers of every group lie within 15 ps of their clock's mean at SS and within 12
+ps at FF, so the block keeps them at the mean and clocks no group early.
 
 Scan shift runs both clocks at 200 MHz.
 
@@ -72,12 +77,28 @@ Ports             Clock            Input and output delay (max)
                                    period in scan shift
 ================  ===============  ===========================================
 
-Every input port has a hold buffer chain of its own where the minimum delay of 0 needed one, so the top
-can drive the pins straight from its registers. The worst hold slack at a port, at the fast corner with
-5% OCV and 8 ps of uncertainty, is +6.9 ps in the frozen layout and +7.0 ps in the ECO
-layout (runs 08 and 10). Flat timing at the top has been measured at 4 to 6 ps worse for hold inside a
-block than the block alone, so the top should keep its own hold margin at these pins. Registers behind
-each port group share one clock arrival within 30 ps of the mean, and the timing views carry the rest.
+An input port whose minimum delay of 0 needs more hold time has one hold cell of its own behind its port
+buffer (two on a few ports), so the top can drive the pins straight from its registers. The table gives
+the worst hold slack at the inputs of each group, at the fast corner with 5% OCV and 8 ps of uncertainty,
+from the project's hold report (``make hold-slack``) on the databases of run 12.
+
+==============  ==============  ==============
+Inputs          Frozen layout   ECO layout
+==============  ==============  ==============
+``ft_in``       +7.1 ps         +7.3 ps
+``m_axi_*``     +11.7 ps        +11.5 ps
+``snoop*``      +12.8 ps        +12.1 ps
+``remap_*``     +100.2 ps       +63.8 ps
+``s_axil_*``    +7.4 ps         +7.8 ps
+``scan_*``      +10.1 ps        +8.9 ps
+==============  ==============  ==============
+
+Sign-off's own timing reads the worst input lower, +5.7 ps on ft_in[383] in the frozen layout and +5.5 ps
+in the ECO layout, because it takes the mean clock arrival from another reference register. In release
+1.0 the worst input was +6.9 ps in the frozen layout and +7.0 ps in the ECO layout (runs 08 and 10).
+Flat timing at the top has been measured at 4 to 6 ps worse for hold inside a block than the block alone,
+so the top should keep its own hold margin at these pins. Registers behind each port group share one clock
+arrival within 30 ps of the mean, and the timing views carry the rest.
 
 Feedthrough
 -----------
@@ -93,21 +114,22 @@ Supply and IR drop
 
 VDD and VSS are pins on M9 straps over the whole block. The block's grid runs from the M1 and M2 rails
 through M5 and M6 straps to M8 and M9. The static drop inside the block, with the specification's power
-for each macro and the cells' power from the workload run, is 2.06% on VDD and 1.50% on VSS in the frozen layout (run 08)
-and 2.10% on VDD and 1.51% on VSS in the ECO layout (run 10), against the specification's 2.5% a rail. That figure takes the
-supply as ideal at every M9 strap of the block, so the top must reach all of them. The top's own drop at
-the block's pins adds to the block's, so the expander's IR budget must leave the block this share. If
-that budget is also 2.5% a rail, measured at the bumps, the top's grid down to the block's pins has 0.40%
-left on VDD (2.8 mV at 0.7 V) and 0.99% on VSS.
+for each macro and the cells' power from the workload run, is 2.05% on VDD and 1.50% on VSS in the frozen
+layout and 2.07% on VDD and 1.51% on VSS in the ECO layout (run 12), against the specification's 2.5% a
+rail. That figure takes the supply as ideal at every M9 strap of the block, so the top must reach all of
+them. The top's own drop at the block's pins adds to the block's, so the expander's IR budget must leave
+the block this share. If that budget is also 2.5% a rail, measured at the bumps, the top's grid down to
+the block's pins has 0.43% left on VDD (3.0 mV at 0.7 V) and 0.99% on VSS.
 
 Scan
 ----
 
 There are 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, enabled by ``scan_en``. Chains 0 to 14
-hold the ``clk`` registers (918 or 919 each) and chain 15 the 93 ``lite_clk`` registers alone. Every flop
-is an SDFHx2, whose QN output feeds the next scan input, so a chain of odd length (chains 14 and 15)
-inverts and the others do not. In scan shift
-every SRAM is held off and every clock gate passes the clock. ``test_mode`` is not used inside the block.
+hold the ``clk`` registers (918 or 919 each) and chain 15 the 93 ``lite_clk`` registers alone. In release
+1.1 the chains follow the clock tree, so their order differs from release 1.0, and the tester's patterns
+must be made from the release's own netlist. Every flop is an SDFHx2, whose QN output feeds the next scan
+input, so a chain of odd length (chains 2 and 15 in release 1.1) inverts and the others do not. In scan
+shift every SRAM is held off and every clock gate passes the clock. ``test_mode`` is not used inside the block.
 The resets' synchronizer flops are on the chains, so the tester controls both resets through them.
 
 Views
@@ -140,23 +162,29 @@ majority cell, and raises wire capacitance on M1 to M7 by 12%. Its views are ext
 rules.
 
 ============================  ==============================  ==============================
-                              Frozen layout (run 08)          ECO layout (run 10)
+                              Frozen layout (run 12)          ECO layout (run 12)
 ============================  ==============================  ==============================
 Extraction rules              the kit's                       M1 to M7 capacitance x 1.12
 Banned instances              496 (448 FAx1, 48 MAJx2)        0
-Cells without taps and fill   57,455                          59,360
-Utilization                   58.0%                           58.6%
-Setup, func, SS               +47.3 ps                        +38.5 ps
-Hold, FF                      +5.7 ps                         +5.7 ps
-Worst slew, SS                0.234 ns                        0.264 ns
-Static drop, VDD and VSS      2.06%, 1.50%                    2.10%, 1.51%
-Power, workload, TT           92.0 mW                         92.7 mW
-Wire length                   555,760 um                      557,960 um
+Cells without taps and fill   52,065                          53,968
+Hold cells                    1,217 (100.9 um2)               1,217 (100.9 um2)
+Utilization                   56.5%                           57.1%
+Setup, func, SS               +39.1 ps                        +36.9 ps
+Hold, FF                      +5.7 ps                         +5.5 ps
+Worst slew, SS                0.230 ns                        0.243 ns
+Static drop, VDD and VSS      2.05%, 1.50%                    2.07%, 1.51%
+Power, workload, TT           91.3 mW                         91.9 mW
+Wire length                   568,196 um                      570,293 um
 Sign-off                      SIGNOFF PASS, 28 passed         SIGNOFF PASS, 29 passed
 ============================  ==============================  ==============================
 
 The ECO replaced each full adder by AOI21, OR2, AND2, XOR2 and XNOR2 cells and each majority cell by AO21,
-OR2 and AND2, added 17 buffers and resized 24 cells, moved 6 cells by at most 0.81 um and rerouted 3,286
-nets. Ports, pins, pin order, outline, macros, clock tree and both feedthrough stages are the same in
-both databases, and the ECO netlist is proved equal to the frozen RTL. Both netlists hold the same
-13,864 registers with the same names, so the scan chains and their order are the same too.
+OR2 and AND2. In all it added 2,399 cells, resized 76, moved 19 and rerouted 3,366 nets, as sign-off's
+comparison with the frozen layout counts them. Ports, pins, pin order, outline, macros, clock tree and
+both feedthrough stages are the same in both databases, and the ECO netlist is proved equal to the frozen
+RTL. Both netlists hold the same 13,864 registers with the same names, so the scan chains and their order
+are the same too.
+
+Release 1.0 handed over the layouts of runs 08 and 10, with 57,455 and 59,360 cells, 6,725 hold buffers
+in each, setup of +47.3 and +38.5 ps, hold of +5.7 ps and 92.0 and 92.7 mW. Its views are rebuilt by
+``make handoff`` in a checkout of commit 7402b9d (README, Releases).
