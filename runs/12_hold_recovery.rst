@@ -116,7 +116,10 @@ Global routing and detailed routing with the hold cells were as clean as in rele
 layout of this run the global route ended 112 tracks over the adjusted capacity on 112 gcell edges, with
 no edge short of physical tracks (100 in run 08), and its tightest gcell at 107% of what detailed routing
 can fill (104%). Detailed routing went from 4,660 violations to 0 in six iterations (4,561 to 0 in run
-08), with no message about pin access.
+08), with no message about pin access. The sign-off deck judged no violation in either layout. It also
+counted 40,254 markers in the frozen layout and 39,919 in the ECO layout in the 13 rules that stock blocks
+break too, against 39,955 and 39,602 in release 1.0, on the same 66 of the die's 330 windows. Which of
+these lie on hold cells was not traced.
 
 Sign-off
 --------
