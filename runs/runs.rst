@@ -139,3 +139,13 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck; 0 from the router
      - 16,741 (56.5%) and 16,933 (57.1%)
      - `12_hold_recovery.rst`
+   * - 13
+     - 381a1b8 (layouts of bd6b2d3)
+     - release runs of both configurations, SIGNOFF PASS
+     - +39.1 and +36.9 (sign-off)
+     - 0
+     - +5.7 and +5.5 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 16,741 and 16,933
+     - `13_release_1_1.rst`
