@@ -156,8 +156,16 @@ Cells, routed                             57,455        52,065        59,360    
 Cell area (um2)                           9,581.9       9,133.2       9,773.1       9,325.3
 Power, workload at TT (mW)                92.0          91.3          92.7          91.9
 Setup, func, SS (ps)                      +47.3         +39.1         +38.5         +36.9
-Hold, FF (ps)                             +5.7          +5.7          +5.7          +5.5
+Hold, FF, both modes (ps)                 +5.7          +5.7          +5.7          +5.5
+Hold, SS, both modes (ps)                 +18.5         +24.3         +17.6         +24.3
+Setup, shift, SS (ps)                     +540.1        +539.1        +539.7        +538.6
 Static drop, VDD (%)                      2.06          2.05          2.10          2.07
+Static drop, VSS (%)                      1.50          1.50          1.51          1.51
+SLVT share (%)                            0.3           0.3           0.3           0.3
+Cycles a line, workload                   4.0           4.0           4.0           4.0
+Banned instances                          496           496           0             0
+ECO goals: removed, moved, rerouted                                   496, 6,       496, 19,
+                                                                      3,286         3,366
 Wire length (um)                          555,760       568,196       557,960       570,293
 Port skew, worst (ps)                     20.1          15.0          21.6          15.2
 ========================================  ============  ============  ============  ============
