@@ -594,15 +594,15 @@ the timer removes none of the pessimism on the tree they share. At FF, with a me
 registers sit within a few ps of the mean. The port buffer covers about 18 ps, so a feedthrough or read
 data bit needs about 20 ps more, and up to 33 ps (``make port-hold`` on the layout of run 08):
 
-==============  ============  ============  =============  ============  ============  ==========
-Group           Derates (ps)  Capture late  Hold time and  Port buffer   Short by      Worst (ps)
-                              of mean (ps)  uncertainty    and wire (ps) (ps, mean)
-==============  ============  ============  =============  ============  ============  ==========
-ft_in           25.2          1.3           14.4           20.1          20.3          32.6
-m_axi_rdata     25.2          0.1           14.4           21.0          18.2          31.0
-snoop           26.1          7.5           14.5           21.3          25.7
-s_axil          20.7          -0.5          13.0           18.0          6.1
-==============  ============  ============  =============  ============  ============  ==========
+==============  ============  ============  =============  ==============  ============  ==========
+Group           Derates (ps)  Capture late  Hold time and  Port buffer     Short by      Worst (ps)
+                              of mean (ps)  uncertainty    and wire (ps)   (ps, mean)
+==============  ============  ============  =============  ==============  ============  ==========
+ft_in           25.2          1.3           14.4           20.1            20.3          32.6
+m_axi_rdata     25.2          0.1           14.4           21.0            18.2          31.0
+snoop           26.1          7.5           14.5           21.3            25.7
+s_axil          20.7          -0.5          13.0           18.0            6.1
+==============  ============  ============  =============  ==============  ============  ==========
 
 Release 1.0 met these with chains of two or three BUFx2 and BUFx4 cells, 2.7 a bit on ft_in. A single
 HB3xp67 or HB4xp67 gives 29 to 37 ps at FF, so with the hold cells (Hold cells, below) one cell a bit
