@@ -57,25 +57,7 @@ foreach inst [$block getInsts] {
 # Endpoint classes
 # The rules are those of the hold buffer report, taken in the same order, on the worst hold path of each
 # endpoint. SRAM outputs and the feedthrough stages count as register to register here.
-set port_groups {
-  snoop   {snoop*}
-  remap   {remap_*}
-  m_axi   {m_axi_*}
-  s_axil  {s_axil_*}
-  ft_in   {ft_in*}
-  scan    {scan_* test_mode}
-}
-
-proc port_group {name} {
-  foreach {group patterns} $::port_groups {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        return $group
-      }
-    }
-  }
-  return [regsub {\[[0-9]+\]$} $name {}]
-}
+source [file join [file dirname [file normalize [info script]]] port_groups.tcl]
 
 proc endpoint_class {path} {
   set start [get_property $path startpoint]
