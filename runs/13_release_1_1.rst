@@ -26,6 +26,7 @@ its six goals, the specification's three and the ECO's own bounds on removed (49
 (19 of at most 575) and rerouted cells and nets (3,366 of at most 6,100). Mutants (28 of 30 and 20 of 20)
 and coverage passed in both.
 
-Release 1.1 is commit 381a1b8. Commits after it change only the README, the bench notes and the run
-records, none of which the sign-off command reads. The hand-off views of both layouts were rebuilt by
+Release 1.1 is commit 381a1b8. Commits after it change the README, the plan, the bench notes and the run
+records, none of which the sign-off command reads, and move the port groups of the two hold reports into
+one file, after which both reports give the same tables on the layouts of run 12. The hand-off views of both layouts were rebuilt by
 ``make handoff`` from the same layouts (the DEF of each checked against run 12's).
