@@ -807,6 +807,96 @@ cells by design and repair may move a resized cell. The configuration's own goal
 most the 496 banned cells removed, at most 1% of the frozen layout's 57,455 cells moved, and at most a
 tenth of its 61,000 nets rerouted. Run 10 removed 496, moved 6 and rerouted 3,286.
 
+Spare cells
+-----------
+
+A functional fix found after the masks are made should cost metal masks only. The block therefore holds
+clusters of spare cells in its base layers: cells that the function does not use now, placed where a small
+fix of the control logic would need them and wired to constants until a metal-only change takes them into
+use. They are the only cells in the block that serve no function of the RTL, and they are there for the
+block's own repair, not to reach a size. Every other cell still serves the function.
+
+Contents
+~~~~~~~~
+
+A small fix in this block is a missing term in a decode, a wrong compare, a state bit or a pipeline stage
+that is missing, or a select that needs another input. A cluster holds what such a fix needs. The kit has no
+2:1 mux, so the mux is an AO22 whose select gets one of the cluster's inverters.
+
+=====================  ===================  =====  ==========  =================================================
+Role                   Cell                 Count  Inputs      Use
+=====================  ===================  =====  ==========  =================================================
+register               SDFHx2 (LVT)         2      D low       state bit or pipeline stage, on the chains
+NAND2, NOR2            x1 (RVT)             2 + 2  high, low   decode and enable terms
+AND2, OR2              x2 (RVT)             1 + 1  high, low   decode and enable terms
+NAND3, NOR3            x1 (RVT)             1 + 1  high, low   wider decode, compare reduction
+XOR2, XNOR2            x2 (RVT)             1 + 1  low         bit compare
+AOI22, OAI22           x1 (RVT)             1 + 1  high, low   and-or terms, compare reduction
+mux                    AO22x1 (RVT)         1      high        2:1 select, with an inverter on the select
+inverter               INVx2 (RVT)          3      low         polarity, mux select, a buffer from a pair
+buffer                 BUFx4 (RVT)          1      low         a long or loaded wire
+tie cells              TIEHIx1, TIELOx1     1 + 1              the cluster's two constants
+=====================  ===================  =====  ==========  =================================================
+
+That is 21 cells, 2.712 um2 and 10.0 um of row in each cluster. The registers are the design's own scan flop
+in the design's own Vt, and the gates are in RVT, where most of the logic is. No spare is a cell that the
+kit update bans (no x1 D or scan flop, no full adder or majority cell) and none is SLVT, so the kit-update
+ECO leaves every spare where it is.
+
+Ties and open outputs
+~~~~~~~~~~~~~~~~~~~~~
+
+Each cluster has its own tie cells, so no tie net leaves the cluster. Inputs of the NAND and AND types
+(NAND2, AND2, NAND3, AOI22 and the mux) go to the TIEHI net, and the rest, with the registers' D, go to the
+TIELO net. The TIEHI net then has 17 loads and the TIELO net 23, so neither tie cell hangs unloaded, and
+every spare output has a fixed level, so no spare switches or floats. Outputs of the spare gates are left open. A metal-only change moves an input from the
+tie net to a signal and joins an output to its loads, and the tie net stays with its remaining loads.
+
+Spare registers and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare registers are clocked from the ungated clk tree and sit on the scan chains like any other
+register, with SE on scan_en and SI and QN in the chain. They are in the chains because a register that a
+metal-only change takes into use must still shift. Its D moves from the tie net to the fix's logic and its
+QN gains loads, while SE, SI and the chain stay as they are, so the block stays full scan and the chain
+lengths and patterns do not change. A register that needs an enable takes the cluster's mux as a hold
+path, since the spare registers have no clock gate.
+
+The tree builder does not see the spare registers. A cluster stands apart from other registers, so the
+builder gave most clusters a leaf buffer of their own: 71 more clock buffers and about 10 ps more
+insertion delay, which cost 445 more hold cells at the input ports (trial in run 14). Their clock pins are
+therefore set aside before the tree is built and each is then joined to the nearest ungated leaf net that
+clocks registers, before the second scan stitch, which walks the tree with them on it. The cost is then
+100 clock pin loads on existing leaves, and their power is given in the run record.
+
+Number and placement
+~~~~~~~~~~~~~~~~~~~~
+
+Clusters are inserted after global placement, once the cells stand where they will stay, and before the
+chains are stitched, so that the spare registers join the chains. The placement follows two rules, both
+applied by query on the placed database.
+
+1. Control logic. The units whose control is most likely to need a fix get clusters at the centres of
+   groups of their registers: the register unit 2, the descriptor queue 2, quiesce and remap 2, the bitmap
+   control and scanner 3, and the copy engine's control 4 (its line data and frame registers are storage
+   and do not count).
+2. Reach. Every standard cell outside the feedthrough fences must lie within 25 um (Manhattan) of a
+   complete cluster, so that a fix anywhere finds spares next to it. Further clusters are added greedily
+   where they bring the most cells into a planning reach of 22 um, and a cluster that later ones make
+   redundant is dropped. The pins where port buffers will stand count as cells. The 3 um left over covers
+   the binning, the cluster's own size and legalization.
+
+Candidate sites lie on a 1 um grid inside the core, outside the fences and the macro halos by at least half
+a cluster. A cluster's cells fill five rows about 2 um wide around its site, so that a cluster also fits the
+4 um column between the copy buffer's east halo and the east fence. The cells are legalized and then held
+in place (FIRM). Spare gates and tie cells may not be touched by repair from the start. Spare registers are
+kept free until the second scan stitch has joined them to their chains, since a pin of a cell that may
+not be touched cannot be reconnected, and are then protected the same way.
+
+The spare area must be 1% to 2% of the cell area of release 1.1 (9,133.2 um2, run 12), so 91 to 183 um2,
+and the frozen layout has 50 clusters, 13 for control and 37 for reach (``make spares`` gives the count,
+area and reach of each layout).
+
 Protocol model
 --------------
 

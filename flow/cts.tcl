@@ -82,6 +82,20 @@ foreach inst [$block getInsts] {
 }
 puts "Clock pins of [dict size $macro_clock_pins] SRAMs set aside"
 
+# Spare register clock pins off the clock net
+# A spare register stands in a cluster of its own, away from other registers, so the tree builder would
+# give most clusters a leaf buffer and lengthen the whole tree. They are tapped from the nearest leaf of
+# the built tree instead.
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set iterm [$inst findITerm CLK]
+    lappend spare_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "Clock pins of [llength $spare_clock_pins] spare registers set aside"
+
 # Trees
 # Clock wires are priced on M5, where the trunks run. The skew bound keeps the tree builder from
 # spending skew on data paths, since the port budgets count from the mean arrival.
@@ -172,6 +186,40 @@ proc macro_latency {inst} {
   }
   return $latest
 }
+
+# Spare register taps, each on the nearest ungated net that clocks registers
+proc clocks_registers {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaf_nets {}
+foreach entry $tap_nets {
+  if {[clocks_registers [lindex $entry 0]]} {
+    lappend leaf_nets [lindex $entry 0]
+  }
+}
+foreach iterm $spare_clock_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set best {}
+  foreach net $leaf_nets {
+    set distance [pin_distance $net $x $y]
+    if {$distance ne {} && ($best eq {} || $distance < [lindex $best 1])} {
+      set best [list $net $distance]
+    }
+  }
+  if {$best eq {}} {
+    error "cts: no clock leaf for [[$iterm getInst] getName]"
+  }
+  $iterm connect [lindex $best 0]
+}
+puts "Clock pins of [llength $spare_clock_pins] spare registers tapped from [llength $leaf_nets] leaf nets"
+estimate_parasitics -placement
 
 # SRAM clock taps
 # Each SRAM gets a buffer beside its clock pins, fed from the tree net whose arrival puts the pins
@@ -265,6 +313,14 @@ global_connect
 # Scan chains along the tree
 source $flow_dir/restitch.tcl
 estimate_parasitics -placement
+
+# Spare registers are clocked and chained now, and are kept from repair like the other spares. Their pins
+# cannot be reconnected after this.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/libraries.tcl
-read_db $build_dir/3_3_stitch.odb
+read_db $build_dir/3_4_stitch.odb
 read_sdc $::env(SDC_FUNC)
 source $flow_dir/settings.tcl
 

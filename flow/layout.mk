@@ -20,10 +20,13 @@ $(BUILD_DIR)/3_1_scan_swap.odb: $(BUILD_DIR)/3_pdn.odb $(FLOW_DIR)/scan_swap.tcl
 $(BUILD_DIR)/3_2_global_place.odb: $(BUILD_DIR)/3_1_scan_swap.odb $(SDC_FUNC) $(FLOW_DIR)/place.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,place)
 
-$(BUILD_DIR)/3_3_stitch.odb: $(BUILD_DIR)/3_2_global_place.odb $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/scan_registers.tcl
+$(BUILD_DIR)/3_3_spares.odb: $(BUILD_DIR)/3_2_global_place.odb $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/spare_cells.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,spares)
+
+$(BUILD_DIR)/3_4_stitch.odb: $(BUILD_DIR)/3_3_spares.odb $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/scan_registers.tcl
 	$(call layout_stage,stitch)
 
-$(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.def $(BUILD_DIR)/4_place.v &: $(BUILD_DIR)/3_3_stitch.odb $(SDC_FUNC) \
+$(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.def $(BUILD_DIR)/4_place.v &: $(BUILD_DIR)/3_4_stitch.odb $(SDC_FUNC) \
     $(FLOW_DIR)/detail_place.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,detail_place)
 

@@ -1,7 +1,7 @@
 # Scan chains stitched by location after global placement
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/3_2_global_place.odb
+read_db $build_dir/3_3_spares.odb
 
 set db [ord::get_db]
 
@@ -98,4 +98,4 @@ dict for {chain order} $chains {
 
 global_connect
 
-write_db $build_dir/3_3_stitch.odb
+write_db $build_dir/3_4_stitch.odb
