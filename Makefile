@@ -81,6 +81,18 @@ $(NETLIST): $(SYNTH_DIR)/$(TOP).v $(SYNTH_NETLIST_HOOK)
 .PHONY: handoff
 handoff: $(VIEW_DIR)/frozen/all $(VIEW_DIR)/eco/all
 
+# spare map of a layout's views: folder and database
+define spare_map
+$(1)/osuna_pme_spares.txt: $(2) scripts/spare_map.tcl flow/spare_cells.tcl
+	@mkdir -p $(1)
+	STAGE_DB=$(2) SPARE_MAP=$$@ $$(PNR) scripts/spare_map.tcl > $(1)/spares.log 2>&1 || { tail -n 20 $(1)/spares.log; exit 1; }
+
+$(1)/all: $(1)/osuna_pme_spares.txt
+endef
+
+$(eval $(call spare_map,$(VIEW_DIR)/frozen,$(BUILD_DIR)/6_final.odb))
+$(eval $(call spare_map,$(VIEW_DIR)/eco,$(ECO_DIR)/5_final.odb))
+
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/$(LAST_STAGE).odb $(BUILD_DIR)/$(LAST_STAGE).def $(BUILD_DIR)/$(LAST_STAGE).v
@@ -233,6 +245,7 @@ frozen-checks: $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_fi
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(BUILD_DIR)/6_final.odb || status=1; \
 	$(MAKE) hold-buffers HOLD_DB=$(BUILD_DIR)/6_final.odb HOLD_LIMIT=$(HOLD_BUDGET) || status=1; \
 	$(MAKE) hold-slack HOLD_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) spares SPARE_DB=$(BUILD_DIR)/6_final.odb || status=1; \
 	exit $$status
 
 signoff-early: $(BUILD_DIR)/$(LAST_STAGE).def
@@ -387,6 +400,7 @@ dft-bad-inputs: $(DFT_CELLS)
 	$(call must_fail,check-floorplan-def DEF_FILE=$(CASES_DIR)/outline_wide_die.def,outline_wide_die,^FAIL  outline)
 	@$(MAKE) --no-print-directory hold-buffers-bad-input
 	@$(MAKE) --no-print-directory hold-slack-bad-input
+	@$(MAKE) --no-print-directory spares-bad-inputs
 
 # a hold buffer with its input cut, which no class can take
 hold-buffers-bad-input:
@@ -402,6 +416,41 @@ hold-slack-bad-input:
 	@STAGE_DB=$(HOLD_DB) CASE_DB=$(CASES_DIR)/scan_chain_cut.odb $(PNR) tests/cases/scan_chain_cut.tcl \
 	  > $(CASES_DIR)/scan_chain_cut_case.log 2>&1 || { tail -n 20 $(CASES_DIR)/scan_chain_cut_case.log; exit 1; }
 	$(call must_fail,hold-slack HOLD_DB=$(CASES_DIR)/scan_chain_cut.odb HOLD_SPEF=$(basename $(HOLD_DB)).spef HOLD_DIR=$(CASES_DIR)/scan_chain_cut,scan_chain_cut,^HOLD SLACK FAIL: chain [0-9]+ broken)
+
+# Spare cells: area and share, clusters by region, tie nets, complete clusters and the reach from every cell
+# outside the fences to the nearest complete one
+SPARE_DB := $(BUILD_DIR)/6_final.odb
+SPARE_DIR := build/spares
+# cell area of release 1.1's frozen layout (run 12), of which the spares are to take 1% to 2%
+SPARE_REFERENCE_AREA := 9133.2
+REACH_LIMIT := 25
+
+.PHONY: spares spares-bad-inputs
+
+spares:
+	@mkdir -p $(SPARE_DIR)
+	@STAGE_DB=$(SPARE_DB) SPARE_REFERENCE_AREA=$(SPARE_REFERENCE_AREA) REACH_LIMIT=$(REACH_LIMIT) \
+	  $(PNR) scripts/spares.tcl > $(SPARE_DIR)/spares.log 2>&1; status=$$?; \
+	  if grep -q '^Spare cells in ' $(SPARE_DIR)/spares.log; then sed -n '/^Spare cells in /,$$p' $(SPARE_DIR)/spares.log; \
+	  else tail -n 20 $(SPARE_DIR)/spares.log; fi; \
+	  if [ $$status -eq 0 ] && tail -n 1 $(SPARE_DIR)/spares.log | grep -q '^SPARES PASS$$'; then exit 0; fi; \
+	  grep -q '^SPARES FAIL' $(SPARE_DIR)/spares.log || echo "SPARES FAIL: no verdict in $(SPARE_DIR)/spares.log"; \
+	  exit 1
+
+# a cluster without its XOR gate, taken from the cluster farthest from the others, and a spare NAND input off
+# its tie net
+SPARE_CASES := spare_cluster_missing_cell spare_input_untied
+
+spares-bad-inputs: CASES_DIR := $(SPARE_DIR)/cases
+spares-bad-inputs:
+	@mkdir -p $(CASES_DIR)
+	@for case in $(SPARE_CASES); do \
+	  STAGE_DB=$(SPARE_DB) CASE_DB=$(CASES_DIR)/$$case.odb $(PNR) tests/cases/$$case.tcl > $(CASES_DIR)/$${case}_case.log 2>&1 \
+	    || { tail -n 20 $(CASES_DIR)/$${case}_case.log; exit 1; }; \
+	  grep "^$$case: " $(CASES_DIR)/$${case}_case.log; \
+	done
+	$(call must_fail,spares SPARE_DB=$(CASES_DIR)/spare_cluster_missing_cell.odb SPARE_DIR=$(CASES_DIR)/spare_cluster_missing_cell,spare_cluster_missing_cell,^SPARES FAIL: .*incomplete clusters? \(.*spare_[0-9]+: xor2 missing.*\))
+	$(call must_fail,spares SPARE_DB=$(CASES_DIR)/spare_input_untied.odb SPARE_DIR=$(CASES_DIR)/spare_input_untied,spare_input_untied,^SPARES FAIL: .*spare inputs? not tied \(.*spare_[0-9]+_nand2_0/B.*\))
 
 # a group whose pattern matches no port, and a port buffer with its output cut
 port-hold-bad-inputs: CASES_DIR := $(PORT_HOLD_DIR)/cases

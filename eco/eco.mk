@@ -92,6 +92,7 @@ eco-checks: $(ECO_DIR)/5_final.v $(ECO_DIR)/5_final.odb $(ECO_DIR)/5_final.def
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(ECO_DIR)/5_final.odb || status=1; \
 	$(MAKE) hold-buffers HOLD_DB=$(ECO_DIR)/5_final.odb HOLD_DIR=$(ECO_DFT_DIR)/hold HOLD_LIMIT=$(HOLD_BUDGET) || status=1; \
 	$(MAKE) hold-slack HOLD_DB=$(ECO_DIR)/5_final.odb HOLD_DIR=$(ECO_DFT_DIR)/hold || status=1; \
+	$(MAKE) spares SPARE_DB=$(ECO_DIR)/5_final.odb SPARE_DIR=$(ECO_DFT_DIR)/spares || status=1; \
 	exit $$status
 
 # The banned-cell count must fail on the frozen netlist, which still holds the banned cells.
