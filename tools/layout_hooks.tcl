@@ -1,4 +1,4 @@
-# Hold repair for the layout stages, sourced by flow/settings.tcl
+# Router commands of the layout stages and the ECO, sourced by flow/settings.tcl
 
 # laypnr pads every end that meets its hold margin narrowly unless -hold_missed_only is given, and the
 # hold cells then overshoot by a cell each, so only ends that miss are padded.
@@ -15,4 +15,30 @@ proc repair_hold_extracted {rules setup_margin hold_margin} {
   repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin \
     -hold_margin $hold_margin -hold_args {-hold_missed_only}
   set_dont_use $::hold_cells
+}
+
+# Kit-update ECO
+# The ECO repairs a layout that is padded and closed already, so repair keeps to the steps that change a
+# few cells each, moves no cell and rebuilds no logic. Its hold repair leaves the hold cells barred.
+set few_cell_moves {-few_cells -skip_size_down -skip_pin_swap -skip_remap -skip_cell_moves}
+
+# setup repair on global routes
+proc repair_setup_few_cells {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin {*}$::few_cell_moves
+}
+
+# hold repair of the ends that miss
+proc repair_hold_missed {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
+
+# repair rounds on extracted wires
+proc repair_extracted_few_cells {rules setup_margin hold_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin \
+    -hold_margin $hold_margin -repair_args $::few_cell_moves -hold_args {-hold_missed_only}
+}
+
+# opens, dead ends and rings in the wiring, as a count
+proc wiring_fault_count {} {
+  check_wiring
 }
