@@ -77,6 +77,9 @@ $(NETLIST): $(SYNTH_DIR)/$(TOP).v $(SYNTH_NETLIST_HOOK)
 -include flow/kit_update.mk
 -include eco/eco.mk
 
+# The ECO's repair steps call procs of the layout hooks.
+$(ECO_DIR)/3_route.odb $(ECO_DIR)/5_final.odb: $(LAYOUT_HOOKS)
+
 # hand-off views of both layouts
 .PHONY: handoff
 handoff: $(VIEW_DIR)/frozen/all $(VIEW_DIR)/eco/all

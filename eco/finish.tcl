@@ -16,8 +16,7 @@ define_process_corner -ext_model_index 0 X
 # Repair on extracted wires
 # Each round extracts with the raised rules, repairs, routes what it changed and keeps the round only
 # if it gained. The moves are limited as on global routes.
-repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin 5 -hold_margin -0.001 \
-  -repair_args {-few_cells -skip_size_down -skip_pin_swap -skip_remap -skip_cell_moves} -hold_args {-hold_missed_only}
+repair_extracted_few_cells $rules 5 -0.001
 write_db $eco_dir/4_repair.odb
 
 # Fill
@@ -31,7 +30,7 @@ set antenna_violations [check_antennas -report_file $eco_dir/5_final_antenna.rpt
 if {$antenna_violations > 0} {
   error "eco finish: $antenna_violations antenna violations"
 }
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 if {$wiring_faults > 0} {
   error "eco finish: $wiring_faults wiring faults"
 }

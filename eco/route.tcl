@@ -34,9 +34,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-set eco_setup_moves {-few_cells -skip_size_down -skip_pin_swap -skip_remap -skip_cell_moves}
-repair_timing -setup -setup_margin 5 {*}$eco_setup_moves
-repair_timing -hold -hold_margin -0.001 -hold_missed_only
+repair_setup_few_cells 5
+repair_hold_missed -0.001
 
 # Legalization of what repair added or resized, with the unchanged cells locked
 foreach inst [$block getInsts] {
