@@ -12,21 +12,28 @@ if {[info exists ::env(HOLD_LIMIT)] && $::env(HOLD_LIMIT) ne ""} {
 
 source flow/corners.tcl
 read_db $::env(STAGE_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 source flow/settings.tcl
 
-# parasitics: the layout's own SPEF, else extracted
+# Parasitics and constraints
+# The layout's own SPEF, else extracted, is read as sign-off reads it. It comes before the constraints,
+# so that at_mean_arrival chooses their reference register with the wires loaded, and once more after
+# them, because the output loads that the constraints set reach the timer only on the next read.
 set spef [file rootname $::env(STAGE_DB)].spef
 if {[info exists ::env(HOLD_SPEF)]} {
   set spef $::env(HOLD_SPEF)
 }
-if {[file exists $spef]} {
-  read_spef $spef
-} else {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+proc load_parasitics {} {
+  if {[file exists $::spef]} {
+    read_spef $::spef
+  } else {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  }
 }
+load_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+load_parasitics
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

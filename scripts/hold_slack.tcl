@@ -37,14 +37,22 @@ if {[catch {read_db $database} message]} {
   problem "cannot read $database: $message"
   verdict
 }
+source flow/settings.tcl
+
+# The parasitics are read as sign-off reads them. They come before the constraints, so that
+# at_mean_arrival chooses their reference register with the wires loaded, and once more after them,
+# because the output loads that the constraints set reach the timer only on the next read.
+proc load_parasitics {} {
+  if {[catch {read_spef $::spef} message]} {
+    problem "cannot read $::spef: $message"
+    verdict
+  }
+}
+load_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-source flow/settings.tcl
-if {[catch {read_spef $spef} message]} {
-  problem "cannot read $spef: $message"
-  verdict
-}
+load_parasitics
 
 set block [ord::get_db_block]
 set macros [dict create]
