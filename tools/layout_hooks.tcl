@@ -1,4 +1,4 @@
-# Router commands of the layout stages and the ECO, sourced by flow/settings.tcl
+# Router commands of the layout stages, the ECO and metal-only changes, sourced by flow/settings.tcl
 
 # laypnr pads every end that meets its hold margin narrowly unless -hold_missed_only is given, and the
 # hold cells then overshoot by a cell each, so only ends that miss are padded.
@@ -41,4 +41,30 @@ proc repair_extracted_few_cells {rules setup_margin hold_margin} {
 # opens, dead ends and rings in the wiring, as a count
 proc wiring_fault_count {} {
   check_wiring
+}
+
+# Metal-only changes on the spares
+# laypnr's detailed_route cures antennas with repeaters and load gates unless -bridge_antennas keeps it to
+# metal bridges, and a metal-only change may add no cell. A route that stops on a pin without an access
+# point (DRT-1231) names the pin only in the log, so the log is read here and the pins are returned for the
+# caller to free their nets and route again. An empty list means the route ended.
+proc route_wires_only {drc_report} {
+  set failed [catch {with_output_to_variable log \
+    {detailed_route -bridge_antennas -output_drc $drc_report -verbose 1}} message]
+  puts -nonewline $log
+  if {!$failed} {
+    return {}
+  }
+  set pins {}
+  foreach line [split $log \n] {
+    if {[string match *DRT-1231* $line]} {
+      foreach token [regexp -all -inline {\S+/\S+} $line] {
+        lappend pins [string trimright $token ".,:;"]
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "detailed route failed: $message"
+  }
+  return $pins
 }
