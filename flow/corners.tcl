@@ -1,8 +1,12 @@
 # Slow and fast Liberty for the stages behind the clock tree, with the macros' typical views in both
 set liberty_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# A stage may load the fast corner alone by setting corner_tags first.
+if {![info exists corner_tags]} {
+  set corner_tags {slow SS fast FF}
+}
+define_corners {*}[dict keys $corner_tags]
+foreach {corner tag} $corner_tags {
   foreach vt {RVT LVT SLVT} {
     read_liberty -corner $corner $liberty_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz

@@ -3,7 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/corners.tcl
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_1_fast_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

@@ -48,7 +48,10 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_cts.odb $(FLOW_DIR)/route.tcl $(ROUTE_COMMON)
 	$(call layout_stage,route)
 
-$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/finish.tcl \
+$(BUILD_DIR)/5_1_fast_hold.odb: $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/fast_hold.tcl $(ROUTE_COMMON)
+	$(call layout_stage,fast_hold)
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BUILD_DIR)/5_1_fast_hold.odb $(FLOW_DIR)/finish.tcl \
     $(ROUTE_COMMON)
 	$(call layout_stage,finish)
 

@@ -27,7 +27,12 @@ set spare_cells {
   tie_low     TIELOx1_ASAP7_75t_R   -
 }
 
-# Cluster k's cells are spare_<k>_<role>, and its tie nets spare_<k>_tie_high and spare_<k>_tie_low.
+# Cluster k's cells are spare_<k>_<role>, and its tie nets spare_<k>_high and spare_<k>_low. A net may not
+# share its name with a cell, or a netlist reader refuses it.
 proc spare_name {cluster role} {
   return [format "spare_%02d_%s" $cluster $role]
+}
+
+proc spare_tie_net {cluster level} {
+  return [format "spare_%02d_%s" $cluster $level]
 }

@@ -355,8 +355,8 @@ foreach site $sites {
     [spare_name $cluster tie_high]]
   set tie_low [odb::dbInst_create $block [$db findMaster [lindex $spare_cells [expr {[lsearch -exact $spare_cells tie_low] + 1}]]] \
     [spare_name $cluster tie_low]]
-  set high_net [odb::dbNet_create $block [spare_name $cluster tie_high]]
-  set low_net [odb::dbNet_create $block [spare_name $cluster tie_low]]
+  set high_net [odb::dbNet_create $block [spare_tie_net $cluster high]]
+  set low_net [odb::dbNet_create $block [spare_tie_net $cluster low]]
   [$tie_high findITerm H] connect $high_net
   [$tie_low findITerm L] connect $low_net
 

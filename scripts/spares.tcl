@@ -46,8 +46,9 @@ if {![file readable $cluster_file]} {
   stop "cannot read $cluster_file"
 }
 source $cluster_file
-if {![info exists spare_cells] || [llength $spare_cells] % 3 != 0 || [info commands spare_name] eq ""} {
-  stop "$cluster_file gives no list of role, master and level, or no spare_name"
+if {![info exists spare_cells] || [llength $spare_cells] % 3 != 0 || [info commands spare_name] eq "" ||
+    [info commands spare_tie_net] eq ""} {
+  stop "$cluster_file gives no list of role, master and level, or no spare_name or spare_tie_net"
 }
 if {![file readable $database]} {
   stop "cannot read $database"
@@ -398,7 +399,7 @@ foreach number [lsort -integer [dict keys $clusters]] {
 
   set tie_nets [dict create]
   foreach level {high low} {
-    dict set tie_nets $level [$block findNet [spare_name $number tie_$level]]
+    dict set tie_nets $level [$block findNet [spare_tie_net $number $level]]
   }
 
   dict for {role entry} $roles {
@@ -426,13 +427,13 @@ foreach number [lsort -integer [dict keys $clusters]] {
       set tie_net [dict get $tie_nets $tie_level]
       set output [lindex [signal_iterms $inst OUTPUT] 0]
       if {$tie_net eq "NULL" || [$output getNet] ne $tie_net} {
-        lappend faults "$role output not on [spare_name $number tie_$tie_level] ([net_state [$output getNet]])"
+        lappend faults "$role output not on [spare_tie_net $number $tie_level] ([net_state [$output getNet]])"
       }
       continue
     }
 
     set tie_net [dict get $tie_nets $level]
-    set tie_name [spare_name $number tie_$level]
+    set tie_name [spare_tie_net $number $level]
     if {[$master isSequential]} {
       incr register_count
       incr registers_kept [$inst isDoNotTouch]
@@ -494,12 +495,12 @@ foreach number [lsort -integer [dict keys $clusters]] {
     foreach load $loads {
       lassign $load kind load
       if {$kind eq "port" || ![string match ${cluster}_* [[$load getInst] getName]]} {
-        lappend faults "[spare_name $number tie_$level] also drives [expr {$kind eq "port" ? "port $load" : [pin_name $load]}]"
+        lappend faults "[spare_tie_net $number $level] also drives [expr {$kind eq "port" ? "port $load" : [pin_name $load]}]"
       }
     }
   }
 
-  lappend tie_rows [list $cluster [spare_name $number tie_high] [lindex $load_counts 0] [spare_name $number tie_low] \
+  lappend tie_rows [list $cluster [spare_tie_net $number high] [lindex $load_counts 0] [spare_tie_net $number low] \
     [lindex $load_counts 1]]
   lappend cluster_rows [list $cluster $x $y [dict size $members] [expr {[llength $faults] == 0}]]
   if {[llength $faults] == 0} {
@@ -567,8 +568,8 @@ if {$outside > 0} {
 }
 
 puts ""
-puts "Tie nets (a complete cluster has [dict get $expected_loads high] loads on tie_high and [dict get $expected_loads low] on tie_low)"
-puts [format "  %-9s %-20s %5s  %-20s %5s" cluster "tie_high net" loads "tie_low net" loads]
+puts "Tie nets (a complete cluster has [dict get $expected_loads high] loads on its high net and [dict get $expected_loads low] on its low net)"
+puts [format "  %-9s %-20s %5s  %-20s %5s" cluster "high net" loads "low net" loads]
 foreach row $tie_rows {
   puts [format "  %-9s %-20s %5d  %-20s %5d" {*}$row]
 }

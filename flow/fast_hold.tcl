@@ -1,0 +1,31 @@
+# Hold at the fast corner alone, on extracted wires
+
+# The port budgets count from the register whose clock arrives nearest the mean, and the SDC picks it
+# when it is read. With both corners loaded and no wires yet, the pick differs from the one that
+# sign-off makes at the fast corner alone on extracted wires, whose clock arrived 6.4 ps earlier in the
+# first layout with spares. Every input hold check then read 6.4 ps better here than at sign-off. This
+# stage therefore loads the fast corner alone, extracts, then reads the SDC, as sign-off does, and
+# pads the ends that miss the hold margin there. The finishing stage then repairs both corners.
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(BUILD_DIR)
+set corner_tags {fast FF}
+source $flow_dir/corners.tcl
+read_db $build_dir/5_route.odb
+source $flow_dir/settings.tcl
+
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+report_checks -path_delay min -format end -group_path_count 10
+puts "Before: hold slack [corner_slack fast min] (fast)"
+
+repair_hold_extracted $rules 5 7
+
+report_checks -path_delay min -format end -group_path_count 10
+puts "After: hold slack [corner_slack fast min] (fast)"
+report_design_area
+
+write_db $build_dir/5_1_fast_hold.odb
