@@ -73,9 +73,11 @@ $(NETLIST): $(SYNTH_DIR)/$(TOP).v $(SYNTH_NETLIST_HOOK)
 # layout stages, whose rules flow/layout.mk gives
 -include flow/layout.mk
 
-# kit update, whose rules flow/kit_update.mk gives, and the ECO on the frozen layout (eco/eco.mk)
+# kit update, whose rules flow/kit_update.mk gives, the ECO on the frozen layout (eco/eco.mk), and metal-only
+# changes on the ECO layout's spares (metal/metal.mk)
 -include flow/kit_update.mk
 -include eco/eco.mk
+-include metal/metal.mk
 
 # The ECO's repair steps call procs of the layout hooks.
 $(ECO_DIR)/3_route.odb $(ECO_DIR)/5_final.odb: $(LAYOUT_HOOKS)

@@ -1,0 +1,89 @@
+# Metal-only change on the spares of the ECO layout, each step reading the database of the step before
+
+METAL_DIR := build/$(TOP)_metal
+METAL_SCRIPT_DIR := metal
+METAL_START := $(ECO_DIR)/5_final.odb
+METAL_START_CELLS := $(METAL_DIR)/0_start_cells.txt
+METAL_REHEARSAL := $(METAL_DIR)/rehearsal_change.txt
+METAL_COMMON := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings.tcl $(SDC_FUNC) $(LAYOUT_HOOKS) \
+	$(KIT_UPDATE_DIR)/layer_rc.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules $(METAL_SCRIPT_DIR)/pin_moves.tcl
+
+# The change to make, a list of pin moves. A real fix is written as such a list and given on the command line
+# (make metal METAL_CHANGE=FILE); without one the rehearsed change is made.
+METAL_CHANGE ?= $(METAL_REHEARSAL)
+export METAL_DIR METAL_START METAL_REHEARSAL METAL_CHANGE
+
+define metal_step
+	@mkdir -p $(METAL_DIR)
+	$(PNR) $(METAL_SCRIPT_DIR)/$(1).tcl > $(METAL_DIR)/$(1).log 2>&1 || { tail -n 30 $(METAL_DIR)/$(1).log; exit 1; }
+endef
+
+# the rehearsed change: a buffer rebuilt from two spare inverters, chosen by query
+$(METAL_REHEARSAL): $(METAL_START) $(METAL_SCRIPT_DIR)/rehearsal.tcl $(FLOW_DIR)/spare_cells.tcl $(METAL_COMMON)
+	$(call metal_step,rehearsal)
+	@sed -n '/^Rehearsal: buffers set aside/,/^Rehearsal: [0-9]* buffers within/p' $(METAL_DIR)/rehearsal.log
+	@grep -E '^Rehearsal: (chose|[0-9.]+ um|setup)' $(METAL_DIR)/rehearsal.log
+
+# pin moves, and the routes of the nets that they touch
+$(METAL_DIR)/1_route.odb $(METAL_START_CELLS) &: $(METAL_START) $(METAL_CHANGE) $(METAL_SCRIPT_DIR)/route.tcl $(METAL_COMMON)
+	$(call metal_step,route)
+	@grep -E '^(Change|Route|Base layers|Rerouted): ' $(METAL_DIR)/route.log
+
+# checks, final views, and timing with the raised extraction
+$(METAL_DIR)/2_final.odb $(METAL_DIR)/2_final.def $(METAL_DIR)/2_final.v $(METAL_DIR)/2_final.spef &: \
+    $(METAL_DIR)/1_route.odb $(METAL_CHANGE) $(METAL_SCRIPT_DIR)/finish.tcl $(METAL_COMMON)
+	$(call metal_step,finish)
+	@grep -E '^(Changed output|Metal final)' $(METAL_DIR)/finish.log
+
+$(METAL_DIR)/2_final.gds: $(METAL_DIR)/2_final.def $(FLOW_DIR)/merge_gds.py
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) -rd allow_empty='fake.*' -r $(FLOW_DIR)/merge_gds.py \
+	  > $(METAL_DIR)/merge_gds.log 2>&1 || { tail -n 20 $(METAL_DIR)/merge_gds.log; exit 1; }
+
+$(METAL_DIR)/2_final.base: $(METAL_DIR)/2_final.odb $(METAL_START_CELLS) $(METAL_SCRIPT_DIR)/base_layers.tcl
+	@$(MAKE) --no-print-directory metal-base-layers
+	@touch $@
+
+.PHONY: metal metal-check-change metal-base-layers metal-bad-inputs equiv-metal
+metal: $(METAL_DIR)/2_final.odb $(METAL_DIR)/2_final.def $(METAL_DIR)/2_final.v $(METAL_DIR)/2_final.gds \
+    $(METAL_DIR)/2_final.base
+
+# A change list checked against the start layout alone, before any routing
+METAL_CHECK_LOG := $(METAL_DIR)/check_change.log
+
+metal-check-change: $(METAL_START) $(METAL_CHANGE)
+	@mkdir -p $(dir $(METAL_CHECK_LOG))
+	@$(PNR) $(METAL_SCRIPT_DIR)/check_change.tcl > $(METAL_CHECK_LOG) 2>&1; status=$$?; \
+	  grep -E '^(  |METAL CHANGE )' $(METAL_CHECK_LOG); \
+	  if [ $$status -eq 0 ] && grep -q '^METAL CHANGE ACCEPTED' $(METAL_CHECK_LOG); then exit 0; fi; \
+	  grep -q '^METAL CHANGE REFUSED' $(METAL_CHECK_LOG) || { tail -n 20 $(METAL_CHECK_LOG); echo "metal-check-change: no verdict in $(METAL_CHECK_LOG)"; }; \
+	  exit 1
+
+# The final database against the start's cells: none added, removed, resized or moved, fill included
+METAL_BASE_DB := $(METAL_DIR)/2_final.odb
+METAL_BASE_LOG := $(METAL_DIR)/base_layers.log
+
+metal-base-layers:
+	@mkdir -p $(dir $(METAL_BASE_LOG))
+	@METAL_START_CELLS=$(METAL_START_CELLS) METAL_BASE_DB=$(METAL_BASE_DB) $(PNR) $(METAL_SCRIPT_DIR)/base_layers.tcl \
+	  > $(METAL_BASE_LOG) 2>&1; status=$$?; \
+	  grep '^METAL BASE LAYERS ' $(METAL_BASE_LOG) || { tail -n 20 $(METAL_BASE_LOG); echo "METAL BASE LAYERS FAIL: no verdict in $(METAL_BASE_LOG)"; }; \
+	  [ $$status -eq 0 ] && grep -q '^METAL BASE LAYERS PASS' $(METAL_BASE_LOG)
+
+# a change list that names a spare the layout does not hold, one that moves a cell, and a final database with
+# one fill cell moved by a site
+metal-bad-inputs: CASES_DIR := build/metal_cases
+metal-bad-inputs: $(METAL_START) $(METAL_DIR)/2_final.odb $(METAL_START_CELLS)
+	@mkdir -p $(CASES_DIR)
+	$(call must_fail,metal-check-change METAL_CHANGE=tests/cases/metal_new_cell.txt METAL_CHECK_LOG=$(CASES_DIR)/metal_new_cell_check.log,metal_new_cell,^METAL CHANGE REFUSED: .*no instance spare_99_inverter_0 in the layout. so the change would add a cell)
+	$(call must_fail,metal-check-change METAL_CHANGE=tests/cases/metal_move_cell.txt METAL_CHECK_LOG=$(CASES_DIR)/metal_move_cell_check.log,metal_move_cell,^METAL CHANGE REFUSED: .*move. would change a cell)
+	@STAGE_DB=$(METAL_DIR)/2_final.odb CASE_DB=$(CASES_DIR)/metal_fill_moved.odb $(PNR) tests/cases/metal_fill_moved.tcl \
+	  > $(CASES_DIR)/metal_fill_moved_case.log 2>&1 || { tail -n 20 $(CASES_DIR)/metal_fill_moved_case.log; exit 1; }
+	@grep '^metal_fill_moved: ' $(CASES_DIR)/metal_fill_moved_case.log
+	$(call must_fail,metal-base-layers METAL_BASE_DB=$(CASES_DIR)/metal_fill_moved.odb METAL_BASE_LOG=$(CASES_DIR)/metal_fill_moved_base.log,metal_fill_moved,^METAL BASE LAYERS FAIL: .*1 cell moved)
+
+# The metal-only netlist against the frozen RTL, as the ECO netlist is
+equiv-metal: $(EQUIV_DIR)/metal/pass
+
+$(EQUIV_DIR)/metal/pass: $(METAL_DIR)/2_final.v $(NETLIST) $(EQUIV_JOB) $(EQUIV_NETLIST_HOOK)
+	$(call equivalence_job,$(@D),$<,--remove-port scan_out,$(EQUIV_NETLIST_HOOK_CMD),scan_en: 0)
+	touch $@
