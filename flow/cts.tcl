@@ -187,11 +187,11 @@ proc macro_latency {inst} {
   return $latest
 }
 
-# Spare register taps, each on the nearest ungated net that clocks registers
+# Spare register taps, each on the nearest ungated net that clocks scan flops
+# A net that clocks only clock gates lies higher in the tree, and its clock came up to 77 ps early.
 proc clocks_registers {net} {
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]} {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
       return 1
     }
   }

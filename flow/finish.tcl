@@ -4,16 +4,17 @@ set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/corners.tcl
 read_db $build_dir/5_1_fast_hold.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 source $flow_dir/settings.tcl
 
 # Hold on extracted wires
 # Global routes misjudge the port paths by a few ps, since the mean clock arrival that their input
 # delays count from moves too. Hold is therefore repaired once more on extracted wires, where it
-# misses the margin only.
+# misses the margin only. The SDC is read after extraction, as sign-off reads it.
 define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 repair_hold_extracted $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules 5 7
 
 # Fill

@@ -4,17 +4,19 @@ set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/corners.tcl
 read_db $build_dir/5_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 source $flow_dir/settings.tcl
 
 # Global route
 # Without -allow_congestion an overflow stops the stage here, with the congestion report written.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_route_congestion.rpt -verbose
-
 estimate_parasitics -global_routing
+
+# The port budgets count from the register whose clock arrives nearest the mean, which the SDC picks when
+# it is read, so it is read once the wires are estimated, as sign-off reads it after its extraction.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 puts "Global route: setup slack [corner_slack slow max] (slow), hold slack [corner_slack fast min] (fast)"
 
 # Repair on global routes
