@@ -1,11 +1,11 @@
 # Hold at the fast corner alone, on extracted wires
 
 # The port budgets count from the register whose clock arrives nearest the mean, and the SDC picks it
-# when it is read. With both corners loaded and no wires yet, the pick differs from the one that
-# sign-off makes at the fast corner alone on extracted wires, whose clock arrived 6.4 ps earlier in the
-# first layout with spares. Every input hold check then read 6.4 ps better here than at sign-off. This
-# stage therefore loads the fast corner alone, extracts, then reads the SDC, as sign-off does, and
-# pads the ends that miss the hold margin there. The finishing stage then repairs both corners.
+# when it is read. Sign-off reads it on extracted wires with the fast corner alone. With both corners
+# loaded and no wires yet, the flow's pick came 6.4 ps later at FF in the first layout with spares, and
+# every input hold check read that much too well (run 14). This stage loads the fast corner alone,
+# extracts, then reads the SDC, as sign-off does, and pads the ends that miss the hold margin there. The
+# finishing stage then repairs both corners.
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
 set corner_tags {fast FF}
