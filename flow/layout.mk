@@ -62,7 +62,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/merge_gds.py
 
 # pictures of the routed layout, small for the README and large for doc/images
 PICTURE_DIR ?= $(BUILD_DIR)
-ROUTED_PICTURES := $(PICTURE_DIR)/osuna_pme_routed.png $(PICTURE_DIR)/osuna_pme_routed_large.png
+ROUTED_PICTURES := $(PICTURE_DIR)/osuna_pme_routed.png $(PICTURE_DIR)/osuna_pme_routed_large.png $(PICTURE_DIR)/osuna_pme_spares.png
 
 $(ROUTED_PICTURES) &: $(BUILD_DIR)/6_final.def $(FLOW_DIR)/picture_routed.tcl
 	@mkdir -p $(PICTURE_DIR)

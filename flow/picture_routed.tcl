@@ -46,3 +46,14 @@ set die [$block getDieArea]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 save_image -area $area -width 800 $picture_dir/osuna_pme_routed.png
 save_image -area $area -width 1800 $picture_dir/osuna_pme_routed_large.png
+
+# Spare clusters, highlighted over the cells without wires
+gui::clear_focus_nets
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 0
+  }
+}
+save_image -area $area -width 1200 $picture_dir/osuna_pme_spares.png
