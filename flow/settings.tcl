@@ -7,9 +7,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # little between x1 and x2, and the Liberty of NAND2x1p5 allows it half the load of NAND2x1. Scan flops
 # are placed by the swap alone, clock gates stay as synthesis and the RTL place them, and DFFHQx4 and
 # DFFLQx4 have no scan twin with a Q pin. SLVT stays with synthesis, which keeps it under the
-# specification's 25% share. Full adders and majority cells stay as synthesis placed them, so that the
-# ECO replaces exactly synthesis's 496 and no cell that repair built in their image.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_SL FAx1_* MAJx*_ASAP7*}
+# specification's 25% share.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_SL}
+
+# Full adders and majority cells stay as synthesis placed them, so that repair builds none that the kit
+# update bans and the ECO replaces only synthesis's.
+set_dont_use {FAx1_* MAJx*_ASAP7*}
 
 # Hold cells
 # The kit's hold buffers fall under the xp bar. Hold repair frees them around its own calls only,
