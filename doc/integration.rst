@@ -17,22 +17,22 @@ alone. A divider at the top therefore has to be balanced so that the two arrive 
 within the top's own clock uncertainty. Both pins are on the north edge, near its centre.
 
 The latency from each clock pin to the registers is that of the block's own trees. The table gives the
-mean arrival at the registers, with the earliest and the latest, measured by the project's port-skew
-check (``make port-skew``) on each final database of release 1.1. The top's tree should treat the block
-as a sink with this insertion delay.
+mean arrival at the registers, as sign-off's clock check measures it on each final database of release
+1.2, and for the frozen layout the earliest and the latest from the project's port-skew check
+(``make port-skew``). The top's tree should treat the block as a sink with this insertion delay.
 
 ==========  ======  ==========================  ==========================
-Clock       Corner  Frozen layout (run 12)      ECO layout (run 12)
+Clock       Corner  Frozen layout (run 17)      ECO layout (run 17)
 ==========  ======  ==========================  ==========================
-clk         SS      253.9 ps (239 to 275)       254.0 ps (239 to 275)
-clk         FF      156.3 ps (147 to 169)       156.3 ps (147 to 169)
-lite_clk    SS      273.9 ps (270 to 276)       273.9 ps (270 to 276)
-lite_clk    FF      158.6 ps (155 to 161)       158.6 ps (155 to 161)
+clk         SS      251.0 ps (230 to 273)       259.0 ps
+clk         FF      154.3 ps (139 to 170)       159.3 ps
+lite_clk    SS      261.3 ps (259 to 266)       262.8 ps
+lite_clk    FF      152.2 ps (151 to 154)       152.9 ps
 ==========  ======  ==========================  ==========================
 
-Release 1.0 gave 252.1 and 154.7 ps for clk and 274.2 and 158.7 ps for lite_clk, in both layouts (runs
-08 and 10). The port registers of every group lie within 15 ps of their clock's mean at SS and within 12
-ps at FF, so the block keeps them at the mean and clocks no group early.
+Release 1.1 gave 253.9 and 156.3 ps for clk and 273.9 and 158.6 ps for lite_clk in its frozen layout (run 12,
+port-skew check). The port registers of every group lie within 20.0 ps (ECO 22.4 ps) of their clock's mean at
+SS and within 14.4 ps (ECO 15.6 ps) at FF, so the block keeps them at the mean and clocks no group early.
 
 Scan shift runs both clocks at 200 MHz.
 
@@ -78,27 +78,28 @@ Ports             Clock            Input and output delay (max)
 ================  ===============  ===========================================
 
 An input port whose minimum delay of 0 needs more hold time has one hold cell of its own behind its port
-buffer (two on a few ports), so the top can drive the pins straight from its registers. The table gives
-the worst hold slack at the inputs of each group, at the fast corner with 5% OCV and 8 ps of uncertainty,
-from the project's hold report (``make hold-slack``) on the databases of run 12.
+buffer (two or more on a few ports), so the top can drive the pins straight from its registers. The table
+gives the worst hold slack at the inputs of each group, at the fast corner with 5% OCV and 8 ps of
+uncertainty, from the project's hold report (``make hold-slack``) on the databases of run 17, timed on
+the flow's own extraction.
 
 ==============  ==============  ==============
 Inputs          Frozen layout   ECO layout
 ==============  ==============  ==============
-``ft_in``       +7.1 ps         +7.3 ps
-``m_axi_*``     +11.7 ps        +11.5 ps
-``snoop*``      +12.8 ps        +12.1 ps
-``remap_*``     +100.2 ps       +63.8 ps
-``s_axil_*``    +7.4 ps         +7.8 ps
-``scan_*``      +10.1 ps        +8.9 ps
+``ft_in``       +11.8 ps        +11.1 ps
+``m_axi_*``     +11.4 ps        +10.6 ps
+``snoop*``      +11.8 ps        +11.6 ps
+``remap_*``     +48.9 ps        +51.0 ps
+``s_axil_*``    +6.6 ps         +6.7 ps
+``scan_*``      +14.7 ps        +15.6 ps
 ==============  ==============  ==============
 
-Sign-off's own timing reads the worst input lower, +5.7 ps on ft_in[383] in the frozen layout and +5.5 ps
-in the ECO layout, because it takes the mean clock arrival from another reference register. In release
-1.0 the worst input was +6.9 ps in the frozen layout and +7.0 ps in the ECO layout (runs 08 and 10).
-Flat timing at the top has been measured at 4 to 6 ps worse for hold inside a block than the block alone,
-so the top should keep its own hold margin at these pins. Registers behind each port group share one clock
-arrival within 30 ps of the mean, and the timing views carry the rest.
+Sign-off's own timing, on its own extraction, reads the worst input at +6.7 ps on u_lite.cmd_wdata_q[17]
+(an AXI4-Lite write data bit) in the frozen layout and +6.9 ps in the ECO layout. In release 1.1 the
+worst input was +5.7 ps in the frozen layout and +5.5 ps in the ECO layout (run 12). Flat timing at the
+top has been measured at 4 to 6 ps worse for hold inside a block than the block alone, so the top should
+keep its own hold margin at these pins. Registers behind each port group share one clock arrival within
+30 ps of the mean, and the timing views carry the rest.
 
 Feedthrough
 -----------
@@ -114,23 +115,63 @@ Supply and IR drop
 
 VDD and VSS are pins on M9 straps over the whole block. The block's grid runs from the M1 and M2 rails
 through M5 and M6 straps to M8 and M9. The static drop inside the block, with the specification's power
-for each macro and the cells' power from the workload run, is 2.05% on VDD and 1.50% on VSS in the frozen
-layout and 2.07% on VDD and 1.51% on VSS in the ECO layout (run 12), against the specification's 2.5% a
-rail. That figure takes the supply as ideal at every M9 strap of the block, so the top must reach all of
-them. The top's own drop at the block's pins adds to the block's, so the expander's IR budget must leave
-the block this share. If that budget is also 2.5% a rail, measured at the bumps, the top's grid down to
-the block's pins has 0.43% left on VDD (3.0 mV at 0.7 V) and 0.99% on VSS.
+for each macro and the cells' power from the workload run, is 2.15% on VDD and 1.50% on VSS in the frozen
+layout and 2.19% on VDD and 1.51% on VSS in the ECO layout (run 17), against the specification's
+2.5% a rail. That figure takes the supply as ideal at every M9 strap of the block, so the top must reach
+all of them. The top's own drop at the block's pins adds to the block's, so the expander's IR budget must
+leave the block this share. If that budget is also 2.5% a rail, measured at the bumps, the top's grid
+down to the block's pins has 0.31% (2.2 mV at 0.7 V) left on VDD and 0.99% on VSS.
 
 Scan
 ----
 
 There are 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, enabled by ``scan_en``. Chains 0 to 14
-hold the ``clk`` registers (918 or 919 each) and chain 15 the 93 ``lite_clk`` registers alone. In release
-1.1 the chains follow the clock tree, so their order differs from release 1.0, and the tester's patterns
-must be made from the release's own netlist. Every flop is an SDFHx2, whose QN output feeds the next scan
-input, so a chain of odd length (chains 2 and 15 in release 1.1) inverts and the others do not. In scan
-shift every SRAM is held off and every clock gate passes the clock. ``test_mode`` is not used inside the block.
-The resets' synchronizer flops are on the chains, so the tester controls both resets through them.
+hold the ``clk`` registers, the 100 spare registers among them (924 or 925 each), and chain 15 the 93
+``lite_clk`` registers alone. The chains follow the clock tree, so their order differs from release to
+release, and the tester's patterns must be made from the release's own netlist. Every flop is an SDFHx2,
+whose QN output feeds the next scan input, so a chain of odd length inverts and the others do not (in
+release 1.2, chains 6, 8, 9 and 13 have 924 registers and do not invert). In scan shift every SRAM is
+held off and every clock gate passes the clock. ``test_mode`` is not used inside the block. The resets'
+synchronizer flops are on the chains, so the tester controls both resets through them. A spare register
+captures 0 in every capture cycle, since its D is tied low.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both databases hold 50 clusters of spare cells in their base layers (OSUNA-PME plan, Spare cells): 1,050
+cells and 135.6 um2, with every standard cell outside the feedthrough fences within 25 um of a complete
+cluster. Each cluster has two spare scan registers, 17 gates and its own TIEHI and TIELO cells. The gates'
+inputs are tied and their outputs are open. The spare registers are on the scan chains and clocked from
+leaves of the clk tree, with D tied low. ``make spares`` reports the spares of a layout by cell and region,
+their tie nets and the reach, and ``make handoff`` writes the spare map (osuna_pme_spares.txt) of each
+database: every spare instance with its cell, place, cluster and the net on each input pin.
+
+A fix found after the masks are made is taken on the ECO database by wires alone. It is written as a
+change list, a text file with one pin move a line, ``INSTANCE/PIN NET`` (``-`` leaves the pin open), and a
+line ``net NAME`` for each net that it adds. For example, the rehearsal of run 18 rebuilt the buffer
+load_slew8506 of the ECO layout from two spare inverters of cluster 27, 0.47 um away:
+
+::
+
+    net spare_27_inverter_pair
+    spare_27_inverter_0/A net4655
+    spare_27_inverter_0/Y spare_27_inverter_pair
+    spare_27_inverter_1/A spare_27_inverter_pair
+    load_slew8506/Y -
+    spare_27_inverter_1/Y net7932
+
+``make metal-check-change METAL_CHANGE=FILE`` checks the list against the ECO layout without routing. It
+refuses a list that names a cell the layout does not hold or any operation on a cell, and one that would
+leave a net with two drivers, or with loads and no driver. ``make metal METAL_CHANGE=FILE`` then moves the
+pins and routes only the nets that they touch, with the few neighbours that the router moves. It checks
+placement, antennas and wiring, confirms that every cell, fill included, stands as at the start, and
+writes build/osuna_pme_metal/2_final (DEF, netlist, GDS, SPEF with the raised rules, and timing at SS and
+FF). ``make equiv-metal`` and the scan shift simulation are then run on the new netlist, and the layout is
+judged with signoff/osuna_pme_metal.toml, which keeps the ECO layout's base layers, ports, pins, pin order,
+outline and clock tree. Its goals allow no cell added, removed, resized or moved and at most 20 nets
+rerouted, and a larger fix states its own bound there. For a functional fix, equivalence is against the
+fixed RTL and its synthesized netlist, and the testbench runs on the fixed RTL. Without ``METAL_CHANGE``,
+``make metal`` makes the rehearsed change, which keeps the function.
 
 Views
 -----
@@ -149,6 +190,8 @@ osuna_pme_SS/TT/FF.spef       parasitics (the kit has one set of extraction rule
 osuna_pme_func/shift.sdc      the constraints of each mode as the timer reads them
 osuna_pme.v                   the final netlist, without taps and fill
 osuna_pme_ft_pin_order.txt    the feedthrough pin order
+osuna_pme_spares.txt          the spare map, generated from the database: every spare instance with its
+                              cell, place, orientation, cluster and input nets
 ============================  ==========================================================================
 
 The SRAM macros of the kit have typical views only. Every figure for a path through a macro, in the
@@ -162,28 +205,32 @@ majority cell, and raises wire capacitance on M1 to M7 by 12%. Its views are ext
 rules.
 
 ============================  ==============================  ==============================
-                              Frozen layout (run 12)          ECO layout (run 12)
+                              Frozen layout (run 17)          ECO layout (run 17)
 ============================  ==============================  ==============================
 Extraction rules              the kit's                       M1 to M7 capacitance x 1.12
-Banned instances              496 (448 FAx1, 48 MAJx2)        0
-Cells without taps and fill   52,065                          53,968
-Hold cells                    1,217 (100.9 um2)               1,217 (100.9 um2)
-Utilization                   56.5%                           57.1%
-Setup, func, SS               +39.1 ps                        +36.9 ps
-Hold, FF                      +5.7 ps                         +5.5 ps
-Worst slew, SS                0.230 ns                        0.243 ns
-Static drop, VDD and VSS      2.05%, 1.50%                    2.07%, 1.51%
-Power, workload, TT           91.3 mW                         91.9 mW
-Wire length                   568,196 um                      570,293 um
+Banned instances              492 (448 FAx1, 44 MAJx2)        0
+Cells without taps and fill   53,951                          55,793
+Spare cells                   1,050 in 50 clusters            the same, in the same places
+Hold cells                    2,039 (159.2 um2)               2,050
+Utilization                   57.2%                           57.8%
+Setup, func, SS               +31.2 ps                        +40.2 ps
+Hold, FF                      +6.7 ps                         +6.9 ps
+Static drop, worst rail       2.15%                           2.19%
+Power, workload, TT           91.8 mW                         92.49 (+0.61%) mW
+Wire length                   571,667 um                      573,719 um
 Sign-off                      SIGNOFF PASS, 28 passed         SIGNOFF PASS, 29 passed
 ============================  ==============================  ==============================
 
 The ECO replaced each full adder by AOI21, OR2, AND2, XOR2 and XNOR2 cells and each majority cell by AO21,
-OR2 and AND2. In all it added 2,399 cells, resized 76, moved 19 and rerouted 3,366 nets, as sign-off's
-comparison with the frozen layout counts them. Ports, pins, pin order, outline, macros, clock tree and
-both feedthrough stages are the same in both databases, and the ECO netlist is proved equal to the frozen
-RTL. Both netlists hold the same 13,864 registers with the same names, so the scan chains and their order
-are the same too.
+OR2 and AND2. In all it added 2,334 cells, resized 49, moved 11 and rerouted
+3,299 nets, as sign-off's comparison with the frozen layout counts them. Ports, pins, pin order,
+outline, macros, clock tree, spares and both feedthrough stages are the same in both databases, and the
+ECO netlist is proved equal to the frozen RTL. Both netlists hold the same 13,964 registers with the same
+names (13,864 of the design's and 100 spares), so the scan chains and their order are the same too.
+
+Release 1.1 handed over the layouts of run 12, with 52,065 and 53,968 cells, 1,217 hold cells in each,
+setup of +39.1 and +36.9 ps, hold of +5.7 and +5.5 ps and 91.3 and 91.9 mW, and no spare cell. Its views
+are rebuilt by ``make handoff`` in a checkout of commit 381a1b8 (README, Releases).
 
 Release 1.0 handed over the layouts of runs 08 and 10, with 57,455 and 59,360 cells, 6,725 hold buffers
 in each, setup of +47.3 and +38.5 ps, hold of +5.7 ps and 92.0 and 92.7 mW. Its views are rebuilt by

@@ -403,19 +403,19 @@ Clock gates are pme_clock_gate cells (ICGx2) with their test enable on scan_en, 
 shift every SRAM wrapper holds its macro's enables off with scan_en, so shifting neither writes nor reads a
 macro. A shift simulation passes a pattern through every chain.
 
-The chains are stitched twice. After global placement they are stitched by location, in 15 columns of 918
-or 919 registers, so that the placed design and its checks already have complete chains. Once the clock
-trees stand, and before any hold repair, the clock tree stage stitches them again along the tree. A hop
-from one register's QN to the next register's SI is a hold path whose launch and capture clocks share the
-tree down to the net where their branches part, and only the part below that net carries the 5% derate.
-Two registers on one leaf net share everything but their last wire, so their hop meets hold with no delay
-cell. Registers in different leaves of one branch share most of it. The second stitch therefore walks
-each tree depth first from its root: at every net it takes the registers on that net, in nearest-first
-order from where the chain stands, and the branches below it, the latest first by their registers' mean
-arrival. The clk walk is cut into 15 runs of 918 or 919 registers, which go to chains 0 to 14 from west to
-east as their ports stand on the north edge, and chain 15 takes the lite_clk walk. No chain may end on a
-synchronizer's first stage, so such a register moves off the end, as in the first stitch. The scan ports
-stay where they are.
+The chains are stitched twice. After global placement they are stitched by location, in 15 columns of 924 or
+925 registers with the spare registers (Spare cells, below), so that the placed design and its checks
+already have complete chains. Once the clock trees stand, and before any hold repair, the clock tree stage
+stitches them again along the tree. A hop from one register's QN to the next register's SI is a hold path
+whose launch and capture clocks share the tree down to the net where their branches part, and only the part
+below that net carries the 5% derate. Two registers on one leaf net share everything but their last wire, so
+their hop meets hold with no delay cell. Registers in different leaves of one branch share most of it. The
+second stitch therefore walks each tree depth first from its root: at every net it takes the registers on that
+net, in nearest-first order from where the chain stands, and the branches below it, the latest first by their
+registers' mean arrival. The clk walk is cut into 15 runs of 924 or 925 registers, which go to chains 0 to 14
+from west to east as their ports stand on the north edge, and chain 15 takes the lite_clk walk. No chain may
+end on a synchronizer's first stage, so such a register moves off the end, as in the first stitch. The scan
+ports stay where they are.
 
 The walk puts capture later than launch only where two branches meet, and there by at most the spread of
 arrivals within the branches. In the frozen layout of run 12, 13,030 of the 13,848 hops lie on one leaf
@@ -655,12 +655,16 @@ and list them in ``hold_cells``, and every stage that repairs hold runs setup re
 repair between ``unset_dont_use`` and ``set_dont_use`` of that list. Freed for a whole stage, they were
 taken by setup repair too, as 155 small buffers. Hold repair repeats the stage's setup margin, since
 without it the clock tree stage spent its setup slack down to +2.4 ps. It pads only the ends that miss
-its margin (5 ps after the tree, 8 ps on global routes), and a last hold repair on extracted wires after
-detailed routing, at 7 ps, takes up what global routes misjudge. Global routing and detailed routing stay
+its margin (5 ps after the tree, 8 ps on global routes). After detailed routing, hold is repaired twice
+more on extracted wires at 7 ps, to take up what global routes misjudge. The first of these loads the fast
+corner alone and reads the constraints after extraction, as sign-off does, because the reference register
+of the port budgets is picked when the constraints are read. With both corners loaded, the flow picked one
+whose clock came 6.4 ps later than sign-off's at FF, and every input hold check then read that much too
+well (run 14). The second repairs both corners. Global routing and detailed routing stay
 as clean as in release 1.0 (run 12).
 
 The settings bar the other families for these reasons. Of the 606 cells in the Liberty that the flow
-reads, the patterns bar 368, 166 of them in RVT or LVT.
+reads, the patterns bar 374, 172 of them in RVT or LVT.
 
 ====================================  ==================  =====  =======================================
 Families, each in R, L and SL         Pattern             Cells  Reason
@@ -683,6 +687,9 @@ DFFHQx4, DFFLQx4                      ``DFFHQx4_*`` and   6      no scan twin wi
                                       ``DFFLQx4_*``
 every SLVT cell                       ``*_ASAP7_75t_SL``  202    SLVT stays with synthesis, under the
                                                                  specification's 25% share
+FAx1, MAJx2, MAJx3                    ``FAx1_*`` and      9      the kit update bans them, and repair
+                                      ``MAJx*_ASAP7*``           that built one left the ECO a cell
+                                                                 more to replace (run 15)
 ====================================  ==================  =====  =======================================
 
 Kit update
@@ -785,9 +792,11 @@ needed, since every banned cell has an equivalent in allowed gates, so eco/ hold
    and are kept only if they gain, then fill, the antenna and wiring checks, the final views and the
    extraction with the raised rules.
 
-The frozen layout holds 448 FAx1 and 48 MAJx2, and no banned flop, since synthesis already avoids DFFHQNx1
-and the scan swap makes every flop an SDFHx2. A ripple adder's carry must stay one gate a bit, so the carry
-is not rebuilt as a majority gate with an inverter (that made one adder 314 ps slower on global routes).
+Synthesis gives 448 FAx1 and 48 MAJx2, and no banned flop, since it already avoids DFFHQNx1 and the scan swap
+makes every flop an SDFHx2. Repair may build no full adder or majority cell, and at placement it rebuilt four
+of the MAJx2 into other gates, so the frozen layout holds 448 FAx1 and 44 MAJx2 (492). A ripple adder's carry
+must stay one gate a bit, so the carry is not rebuilt as a majority gate with an inverter (that made one adder
+314 ps slower on global routes).
 
 ==========  ===================================================================================
 Banned      Replacement, in the Vt of the cell it replaces
@@ -804,8 +813,9 @@ The ECO's sign-off configuration includes the specification's limits and adds th
 extraction uses the raised rules, and a frozen table that holds the ports, pins, pin order, outline and
 clock tree to the frozen layout's DEF. Placement is not kept whole, because the ECO removes the banned
 cells by design and repair may move a resized cell. The configuration's own goals bound it instead: at
-most the 496 banned cells removed, at most 1% of the frozen layout's 57,455 cells moved, and at most a
-tenth of its 61,000 nets rerouted. Run 10 removed 496, moved 6 and rerouted 3,286.
+most the frozen layout's banned cells removed (492), at most 575 cells moved (1% of release 1.0's
+57,455 cells), and at most 6,100 nets rerouted (a tenth of its 61,000 nets). Run 10 removed 496, moved 6
+and rerouted 3,286.
 
 Spare cells
 -----------
@@ -866,8 +876,9 @@ The tree builder does not see the spare registers. A cluster stands apart from o
 builder gave most clusters a leaf buffer of their own: 71 more clock buffers and about 10 ps more
 insertion delay, which cost 445 more hold cells at the input ports (trial in run 14). Their clock pins are
 therefore set aside before the tree is built and each is then joined to the nearest ungated leaf net that
-clocks registers, before the second scan stitch, which walks the tree with them on it. The cost is then
-100 clock pin loads on existing leaves, and their power is given in the run record.
+clocks scan flops, before the second scan stitch, which walks the tree with them on it. A net that clocks
+only clock gates lies higher in the tree, and spare registers tapped there came up to 77 ps early (run
+15). The cost is then 100 clock pin loads on existing leaves, and their power is given in run 17.
 
 Number and placement
 ~~~~~~~~~~~~~~~~~~~~

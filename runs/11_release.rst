@@ -5,7 +5,7 @@ Run 11: release runs of both configurations
 --release -j 6``, in the working copy, on the two layouts that runs 08 and 10 judged (the same DEF,
 netlist and SPEF, rebuilt by the same make targets). The frozen configuration's run read the sources of
 commit 55407f1, and the ECO's those of commit c902edf, which adds the ECO's rows to runs/signoff.csv.
-From these commits to the tag v1.0 only the README, the documents, the run records, the tool notes and
+From these commits to release 1.0 (commit 7402b9d) only the README, the documents, the run records, the tool notes and
 the pictures change, and none of them is read by the sign-off command.
 
 A release run applies the release bars, with nothing on the pending list, and compares every recorded
@@ -27,4 +27,5 @@ Against runs 08 and 10 each release run passes one check more, the record, which
 than compared. The ECO run also passes frozen (5 of 5) and its six goals, the specification's three and
 the ECO's own bounds on removed, moved and rerouted cells and nets.
 
-The tag v1.0 is set on the commit that carries this record.
+Release 1.0 is the commit that carries this record, 7402b9d. Releases are named by commit, since no tag
+is kept with the repository.

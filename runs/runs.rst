@@ -149,3 +149,46 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck; 0 from the router
      - 16,741 and 16,933
      - `13_release_1_1.rst`
+   * - 14
+     - 5d7ad2b to ea2fc38, main build
+     - spare clusters, spare clock taps, fast-corner hold stage; trials timed by ``signoff --only slack``
+     - +41.6 and +32.3 (sign-off, trial c)
+     - 0
+     - +3.9 and +4.5 before the stage, +7.5 and +8.0 after (sign-off, FF)
+     - 0 over physical tracks
+     - not run
+     - not measured
+     - `14_spare_cells.rst`
+   * - 15
+     - 27ce84e, clean checkout
+     - both layouts rebuilt with spares, whole sign-off runs: frozen SIGNOFF PASS, ECO SIGNOFF FAIL on its
+       goal of removed cells (497 of at most 496); trials of the hold and adder fixes that followed
+     - +41.6 and +32.3 (sign-off)
+     - 0
+     - +7.5 and +8.0 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 16,906 and 17,098
+     - `15_spares_first_signoff.rst`
+   * - 16
+     - 763ed4a, clean checkout
+     - frozen layout rebuilt and signed off, SIGNOFF PASS; power 1.02% and cell area 1.05% over release 1.1's,
+       from a larger clock tree; stopped in the ECO's sign-off
+     - +27.6 (sign-off)
+     - 0
+     - +7.1 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 16,978
+     - `16_adder_bar_clock_tree.rst`
+   * - 17
+     - 7a46d48, clean checkout
+     - both layouts with spares rebuilt, whole sign-off runs, SIGNOFF PASS, own checks; power 0.61% over
+       release 1.1's (pending)
+     - +31.2 and +40.2 (sign-off)
+     - 0
+     - +6.7 and +6.9 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 16,957 (57.2%) and 17,143 (57.8%)
+     - `17_release_1_2_signoff.rst`

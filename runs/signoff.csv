@@ -8,19 +8,19 @@ osuna_pme,bench_hold_cycles_mean,661
 osuna_pme,bench_hot_page_rounds_max,4
 osuna_pme,bench_interleaved_beats,3487
 osuna_pme,bench_snoop_hold_rate,0.5
-osuna_pme,cell_area_um2,9133.17
+osuna_pme,cell_area_um2,9349.57
 osuna_pme,core_area_um2,29914.2
 osuna_pme,die_area_um2,31458.1
 osuna_pme,excepted_endpoints,8
 osuna_pme,exceptions,6
-osuna_pme,hold_slack_ns,0.005655
+osuna_pme,hold_slack_ns,0.006717
 osuna_pme,max_delays_ns,0.6
 osuna_pme,period_ns,0.909
-osuna_pme,power_mw,91.2506
-osuna_pme,setup_slack_ns,0.039106
+osuna_pme,power_mw,91.8049
+osuna_pme,setup_slack_ns,0.031154
 osuna_pme,synth_cells,44594
-osuna_pme,timed_endpoints,60968
-osuna_pme,wire_length_um,568196
+osuna_pme,timed_endpoints,61168
+osuna_pme,wire_length_um,571667
 osuna_pme_eco,bench_cycles,20392
 osuna_pme_eco,bench_cycles_per_line,4
 osuna_pme_eco,bench_first_pass_cycles,256
@@ -30,16 +30,16 @@ osuna_pme_eco,bench_hold_cycles_mean,661
 osuna_pme_eco,bench_hot_page_rounds_max,4
 osuna_pme_eco,bench_interleaved_beats,3487
 osuna_pme_eco,bench_snoop_hold_rate,0.5
-osuna_pme_eco,cell_area_um2,9325.28
+osuna_pme_eco,cell_area_um2,9535.09
 osuna_pme_eco,core_area_um2,29914.2
 osuna_pme_eco,die_area_um2,31458.1
 osuna_pme_eco,excepted_endpoints,8
 osuna_pme_eco,exceptions,6
-osuna_pme_eco,hold_slack_ns,0.005544
+osuna_pme_eco,hold_slack_ns,0.006925
 osuna_pme_eco,max_delays_ns,0.6
 osuna_pme_eco,period_ns,0.909
-osuna_pme_eco,power_mw,91.9285
-osuna_pme_eco,setup_slack_ns,0.036927
+osuna_pme_eco,power_mw,92.4901
+osuna_pme_eco,setup_slack_ns,0.040204
 osuna_pme_eco,synth_cells,44594
-osuna_pme_eco,timed_endpoints,60968
-osuna_pme_eco,wire_length_um,570293
+osuna_pme_eco,timed_endpoints,61168
+osuna_pme_eco,wire_length_um,573719

@@ -36,11 +36,11 @@ start = "build/osuna_pme/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the kit update is taken on the frozen layout, with macros, pins, outline, clock tree and both feedthrough stages where they are"
 
-# The ECO's own targets: it removes the banned instances of the frozen layout (496) and nothing else, moves
-# at most 1% of the frozen layout's 57,455 cells, and reroutes at most a tenth of its 61,000 nets.
+# The ECO's own targets: it removes the banned instances of the frozen layout (492) and nothing else, moves
+# at most 1% of release 1.0's 57,455 cells, and reroutes at most a tenth of its 61,000 nets.
 [[goal]]
 figure = "cells_removed"
-max = 496
+max = 492
 
 [[goal]]
 figure = "cells_moved"
