@@ -192,3 +192,14 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck; 0 from the router
      - 16,957 (57.2%) and 17,143 (57.8%)
      - `17_release_1_2_signoff.rst`
+   * - 18
+     - 8b2c3ef (layouts of 7a46d48); metal-only change at 7a46d48
+     - release runs of both configurations, SIGNOFF PASS; metal-only rehearsal on the ECO layout judged in
+       full by its own configuration
+     - +31.2 and +40.2; +40.2 after the metal-only change (sign-off)
+     - 0
+     - +6.7 and +6.9; +6.9 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 16,957 and 17,143; the same
+     - `18_release_1_2_and_metal.rst`

@@ -43,3 +43,25 @@ osuna_pme_eco,setup_slack_ns,0.040204
 osuna_pme_eco,synth_cells,44594
 osuna_pme_eco,timed_endpoints,61168
 osuna_pme_eco,wire_length_um,573719
+osuna_pme_metal,bench_cycles,20392
+osuna_pme_metal,bench_cycles_per_line,4
+osuna_pme_metal,bench_first_pass_cycles,256
+osuna_pme_metal,bench_held_pages_max,4
+osuna_pme_metal,bench_hold_cycles_max,1779
+osuna_pme_metal,bench_hold_cycles_mean,661
+osuna_pme_metal,bench_hot_page_rounds_max,4
+osuna_pme_metal,bench_interleaved_beats,3487
+osuna_pme_metal,bench_snoop_hold_rate,0.5
+osuna_pme_metal,cell_area_um2,9535.09
+osuna_pme_metal,core_area_um2,29914.2
+osuna_pme_metal,die_area_um2,31458.1
+osuna_pme_metal,excepted_endpoints,8
+osuna_pme_metal,exceptions,6
+osuna_pme_metal,hold_slack_ns,0.006925
+osuna_pme_metal,max_delays_ns,0.6
+osuna_pme_metal,period_ns,0.909
+osuna_pme_metal,power_mw,92.4903
+osuna_pme_metal,setup_slack_ns,0.040204
+osuna_pme_metal,synth_cells,44594
+osuna_pme_metal,timed_endpoints,61168
+osuna_pme_metal,wire_length_um,573721
