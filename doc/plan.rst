@@ -689,7 +689,9 @@ every SLVT cell                       ``*_ASAP7_75t_SL``  202    SLVT stays with
                                                                  specification's 25% share
 FAx1, MAJx2, MAJx3                    ``FAx1_*`` and      9      the kit update bans them, and repair
                                       ``MAJx*_ASAP7*``           that built one left the ECO a cell
-                                                                 more to replace (run 15)
+                                                                 more to replace (run 15); global
+                                                                 placement, which builds no cell, is
+                                                                 left without this bar (run 16)
 ====================================  ==================  =====  =======================================
 
 Kit update
