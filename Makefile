@@ -360,6 +360,22 @@ hold-slack:
 	  grep -q '^HOLD SLACK FAIL' $(HOLD_DIR)/hold_slack.log || echo "HOLD SLACK FAIL: no verdict in $(HOLD_DIR)/hold_slack.log"; \
 	  exit 1
 
+# clock lead of each SRAM over the registers that drive it, and the hold cells on its input cones, at SS and FF
+LEADS_DIR := build/leads
+LEADS_SPEF = $(basename $(HOLD_DB)).spef
+
+.PHONY: macro-leads
+
+macro-leads:
+	@mkdir -p $(LEADS_DIR)
+	@for corner in SS FF; do \
+	  LAYOUT_CORNER=$$corner STAGE_DB=$(HOLD_DB) LAYOUT_SPEF=$(LEADS_SPEF) \
+	    $(PNR) scripts/macro_leads.tcl > $(LEADS_DIR)/macro_leads_$$corner.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^ANALYSIS DONE' $(LEADS_DIR)/macro_leads_$$corner.log; then \
+	    tail -n 5 $(LEADS_DIR)/macro_leads_$$corner.log; exit 1; fi; \
+	  sed -n '/^Clock arrivals/,/^total/p' $(LEADS_DIR)/macro_leads_$$corner.log; echo; \
+	done
+
 # hold paths of the input port groups taken apart, with the setup room around their first registers
 PORT_HOLD_DIR := build/ports
 

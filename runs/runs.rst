@@ -203,3 +203,14 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck; 0 from the router
      - 16,957 and 17,143; the same
      - `18_release_1_2_and_metal.rst`
+   * - 19
+     - layouts of 7a46d48 (run 17) and 381a1b8 (run 12), no layout built
+     - analyses: release 1.2's setup loss, SRAM clock leads and hold cells, the spare registers' clock
+       power
+     - +31.2 (sign-off of run 17)
+     - 0
+     - +6.7 (sign-off of run 17, FF)
+     - not run
+     - not run
+     - 16,957 (run 17)
+     - `19_release_1_2_analyses.rst`
