@@ -86,11 +86,11 @@ $(ECO_DIR)/3_route.odb $(ECO_DIR)/5_final.odb: $(LAYOUT_HOOKS)
 .PHONY: handoff
 handoff: $(VIEW_DIR)/frozen/all $(VIEW_DIR)/eco/all
 
-# spare map of a layout's views: folder and database
+# spare map of a layout's views: folder, database, and the change list of a metal-only change if any
 define spare_map
-$(1)/osuna_pme_spares.txt: $(2) scripts/spare_map.tcl flow/spare_cells.tcl
+$(1)/osuna_pme_spares.txt: $(2) $(3) scripts/spare_map.tcl flow/spare_cells.tcl $(if $(3),metal/pin_moves.tcl)
 	@mkdir -p $(1)
-	STAGE_DB=$(2) SPARE_MAP=$$@ $$(PNR) scripts/spare_map.tcl > $(1)/spares.log 2>&1 || { tail -n 20 $(1)/spares.log; exit 1; }
+	STAGE_DB=$(2) SPARE_CHANGE=$(3) SPARE_MAP=$$@ $$(PNR) scripts/spare_map.tcl > $(1)/spares.log 2>&1 || { tail -n 20 $(1)/spares.log; exit 1; }
 
 $(1)/all: $(1)/osuna_pme_spares.txt
 endef
@@ -445,12 +445,14 @@ SPARE_DIR := build/spares
 # cell area of release 1.1's frozen layout (run 12), of which the spares are to take 1% to 2%
 SPARE_REFERENCE_AREA := 9133.2
 REACH_LIMIT := 25
+# change list of a metal-only change on SPARE_DB, whose moved pins mark the spares in use
+SPARE_CHANGE :=
 
 .PHONY: spares spares-bad-inputs
 
 spares:
 	@mkdir -p $(SPARE_DIR)
-	@STAGE_DB=$(SPARE_DB) SPARE_REFERENCE_AREA=$(SPARE_REFERENCE_AREA) REACH_LIMIT=$(REACH_LIMIT) \
+	@STAGE_DB=$(SPARE_DB) SPARE_REFERENCE_AREA=$(SPARE_REFERENCE_AREA) REACH_LIMIT=$(REACH_LIMIT) SPARE_CHANGE=$(SPARE_CHANGE) \
 	  $(PNR) scripts/spares.tcl > $(SPARE_DIR)/spares.log 2>&1; status=$$?; \
 	  if grep -q '^Spare cells in ' $(SPARE_DIR)/spares.log; then sed -n '/^Spare cells in /,$$p' $(SPARE_DIR)/spares.log; \
 	  else tail -n 20 $(SPARE_DIR)/spares.log; fi; \
@@ -459,8 +461,11 @@ spares:
 	  exit 1
 
 # a cluster without its XOR gate, taken from the cluster farthest from the others, and a spare NAND input off
-# its tie net
+# its tie net; on the metal layout, a change list with a move that the layout does not have, and a spare in use
+# with one moved input back on its tie net
 SPARE_CASES := spare_cluster_missing_cell spare_input_untied
+SPARE_METAL_DB := $(METAL_DIR)/2_final.odb
+SPARE_METAL_CHANGE := $(METAL_DIR)/settle_floor_change.txt
 
 spares-bad-inputs: CASES_DIR := $(SPARE_DIR)/cases
 spares-bad-inputs:
@@ -472,6 +477,13 @@ spares-bad-inputs:
 	done
 	$(call must_fail,spares SPARE_DB=$(CASES_DIR)/spare_cluster_missing_cell.odb SPARE_DIR=$(CASES_DIR)/spare_cluster_missing_cell,spare_cluster_missing_cell,^SPARES FAIL: .*incomplete clusters? \(.*spare_[0-9]+: xor2 missing.*\))
 	$(call must_fail,spares SPARE_DB=$(CASES_DIR)/spare_input_untied.odb SPARE_DIR=$(CASES_DIR)/spare_input_untied,spare_input_untied,^SPARES FAIL: .*spare inputs? not tied \(.*spare_[0-9]+_nand2_0/B.*\))
+	@sed -f tests/cases/spare_change_extra_move.sed $(SPARE_METAL_CHANGE) > $(CASES_DIR)/spare_change_extra_move.txt
+	$(call must_fail,spares SPARE_DB=$(SPARE_METAL_DB) SPARE_CHANGE=$(CASES_DIR)/spare_change_extra_move.txt REACH_LIMIT= SPARE_DIR=$(CASES_DIR)/spare_change_extra_move,spare_change_extra_move,^SPARES FAIL: .*pin moves? of the change list not in the layout \(.*spare_05_nand3/A is on spare_05_high$(comma) not settle_floor_floor as listed.*\))
+	@STAGE_DB=$(SPARE_METAL_DB) SPARE_CHANGE=$(SPARE_METAL_CHANGE) CASE_DB=$(CASES_DIR)/spare_used_input_tied.odb \
+	  $(PNR) tests/cases/spare_used_input_tied.tcl > $(CASES_DIR)/spare_used_input_tied_case.log 2>&1 \
+	  || { tail -n 20 $(CASES_DIR)/spare_used_input_tied_case.log; exit 1; }
+	@grep '^spare_used_input_tied: ' $(CASES_DIR)/spare_used_input_tied_case.log
+	$(call must_fail,spares SPARE_DB=$(CASES_DIR)/spare_used_input_tied.odb SPARE_CHANGE=$(SPARE_METAL_CHANGE) REACH_LIMIT= SPARE_DIR=$(CASES_DIR)/spare_used_input_tied,spare_used_input_tied,^SPARES FAIL: .*pin moves? of the change list not in the layout \(.*spare_[0-9]+_[a-z0-9_]+/[A-Z0-9]+ is on spare_[0-9]+_(high|low)$(comma) not .* as listed.*\))
 
 # a group whose pattern matches no port, and a port buffer with its output cut
 port-hold-bad-inputs: CASES_DIR := $(PORT_HOLD_DIR)/cases

@@ -144,7 +144,7 @@ cluster. Each cluster has two spare scan registers, 17 gates and its own TIEHI a
 inputs are tied and their outputs are open. The spare registers are on the scan chains and clocked from
 leaves of the clk tree, with D tied low. ``make spares`` reports the spares of a layout by cell and region,
 their tie nets and the reach, and ``make handoff`` writes the spare map (osuna_pme_spares.txt) of each
-database: every spare instance with its cell, place, cluster and the net on each input pin.
+database: every spare instance with its cell, place, cluster, use and the net on each input pin.
 
 A fix found after the masks are made is taken on the ECO database by wires alone. It is written as a
 change list, a text file with one pin move a line, ``INSTANCE/PIN NET`` (``-`` leaves the pin open), and a
@@ -173,6 +173,14 @@ rerouted, and a larger fix states its own bound there. For a functional fix, equ
 fixed RTL and its synthesized netlist, and the testbench runs on the fixed RTL. Without ``METAL_CHANGE``,
 ``make metal`` makes the rehearsed change, which keeps the function.
 
+On the layout of a metal-only change, ``make spares`` and the spare map take its change list as
+``SPARE_CHANGE=FILE``. A spare is in use when the list moves one of its pins. The report then checks that
+every move of the list is in the layout, judges the other pins of a spare in use as before, counts the
+spares in use and left by cell and by cluster, and measures the reach from the complete clusters that
+remain. A cluster with a spare in use is no longer complete. The 25 um reach was set for a layout whose
+clusters are all complete, so with a change list a miss is printed and fails the report only when
+``REACH_LIMIT`` is given. The map marks each spare as used or free.
+
 Views
 -----
 
@@ -191,7 +199,7 @@ osuna_pme_func/shift.sdc      the constraints of each mode as the timer reads th
 osuna_pme.v                   the final netlist, without taps and fill
 osuna_pme_ft_pin_order.txt    the feedthrough pin order
 osuna_pme_spares.txt          the spare map, generated from the database: every spare instance with its
-                              cell, place, orientation, cluster and input nets
+                              cell, place, orientation, cluster, use (free or used) and input nets
 ============================  ==========================================================================
 
 The SRAM macros of the kit have typical views only. Every figure for a path through a macro, in the

@@ -1,4 +1,4 @@
-# Spare cells of a layout: area, clusters by region, tie nets, completeness and reach to the nearest cluster
+# Spare cells of a layout: area, clusters, tie nets, completeness, spares in use and reach to the nearest cluster
 
 proc stop {reason} {
   puts "SPARES FAIL: $reason"
@@ -31,12 +31,23 @@ if {![string is double -strict $reference_area] || $reference_area <= 0} {
   stop "SPARE_REFERENCE_AREA is not an area: $reference_area"
 }
 set reach_limit 25.0
+set limit_given 0
 if {[info exists ::env(REACH_LIMIT)] && $::env(REACH_LIMIT) ne ""} {
   set reach_limit $::env(REACH_LIMIT)
+  set limit_given 1
   if {![string is double -strict $reach_limit] || $reach_limit <= 0} {
     stop "REACH_LIMIT is not a distance: $reach_limit"
   }
 }
+set change_file ""
+if {[info exists ::env(SPARE_CHANGE)] && $::env(SPARE_CHANGE) ne ""} {
+  set change_file $::env(SPARE_CHANGE)
+}
+
+# The 25 um reach was set for a layout whose clusters are all complete. After a metal-only change it is
+# still measured and a miss is printed, but it fails the check only when REACH_LIMIT is given.
+set reach_applied [expr {$change_file eq "" || $limit_given}]
+
 set share_low 1.0
 set share_high 2.0
 set halo 2.0
@@ -50,6 +61,35 @@ if {![info exists spare_cells] || [llength $spare_cells] % 3 != 0 || [info comma
     [info commands spare_tie_net] eq ""} {
   stop "$cluster_file gives no list of role, master and level, or no spare_name or spare_tie_net"
 }
+
+# Change list
+set moves {}
+set new_nets {}
+if {$change_file ne ""} {
+  set moves_file metal/pin_moves.tcl
+  if {![file readable $moves_file]} {
+    stop "cannot read $moves_file"
+  }
+  source $moves_file
+  if {[catch {parse_pin_moves $change_file} parsed]} {
+    stop $parsed
+  }
+  lassign $parsed moves new_nets
+  set unparsed {}
+  foreach entry [change_lines $change_file] {
+    lassign $entry number fields
+    if {[llength $fields] != 2 || ([lindex $fields 0] ne "net" && [split_pin [lindex $fields 0]] eq {})} {
+      lappend unparsed $number
+    }
+  }
+  if {[llength $unparsed] > 0} {
+    stop "$change_file: line [join $unparsed {, }] neither INSTANCE/PIN NET nor net NAME"
+  }
+  if {[llength $moves] == 0} {
+    stop "$change_file holds no pin move"
+  }
+}
+
 if {![file readable $database]} {
   stop "cannot read $database"
 }
@@ -97,6 +137,12 @@ proc pin_name {iterm} {
 
 proc net_state {net} {
   expr {$net eq "NULL" ? "open" : "on [$net getName]"}
+}
+
+# Pins that the change list moves, keyed INSTANCE/PIN
+set change_pins [dict create]
+proc moved {iterm} {
+  dict exists $::change_pins [pin_name $iterm]
 }
 
 # Loads of a net: input pins and output ports
@@ -150,6 +196,7 @@ proc centre {inst} {
 # Cluster k's cells are found by the names that flow/spare_cells.tcl gives them. Any other instance named
 # spare_* is a fault.
 set clusters [dict create]
+set members_by_name [dict create]
 set strays {}
 set spares {}
 foreach inst [$block getInsts] {
@@ -161,6 +208,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^spare_([0-9]+)_(.+)$} $name -> number role] && [dict exists $roles $role] \
       && [spare_name [scan $number %d] $role] eq $name} {
     dict set clusters [scan $number %d] $role $inst
+    dict set members_by_name $name [scan $number %d]
   } else {
     lappend strays $name
   }
@@ -170,6 +218,49 @@ if {[llength $spares] == 0} {
 }
 if {[llength $strays] > 0} {
   reason [summary [llength $strays] "spare-named instance with no role" "spare-named instances with no role" $strays]
+}
+
+# Pin moves against the layout
+# A spare is in use when the change list moves one of its pins. The moved pins are judged against the list,
+# and every other pin of the spare as before.
+set move_faults {}
+set in_use [dict create]
+foreach move $moves {
+  lassign $move instance pin net
+  set label $instance/$pin
+  if {[dict exists $change_pins $label]} {
+    lappend move_faults "$label moved twice"
+    continue
+  }
+  dict set change_pins $label $net
+  set inst [$block findInst $instance]
+  if {[string match spare_* $instance] && ![dict exists $members_by_name $instance]} {
+    lappend move_faults "$label: $instance is not a spare of the layout"
+    continue
+  }
+  if {$inst eq "NULL"} {
+    lappend move_faults "$label: $instance is not in the layout"
+    continue
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    lappend move_faults "$label: $instance ([[$inst getMaster] getName]) has no pin $pin"
+    continue
+  }
+  if {[dict exists $members_by_name $instance]} {
+    dict set in_use $instance [dict get $members_by_name $instance]
+  }
+  set actual [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+  if {$actual ne $net} {
+    set wanted [expr {$net eq "-" ? "open" : $net}]
+    set found [expr {$actual eq "-" ? "is open" : "is on $actual"}]
+    lappend move_faults "$label $found, not $wanted as listed"
+  }
+}
+foreach net $new_nets {
+  if {[$block findNet $net] eq "NULL"} {
+    lappend move_faults "new net $net is not in the layout"
+  }
 }
 
 # Area
@@ -336,6 +427,9 @@ proc scan_sinks {net} {
         continue
       }
       set inst [$load getInst]
+      if {[moved $load]} {
+        continue
+      }
       if {[[$load getMTerm] getName] eq "SI" && [[$inst getMaster] isSequential]} {
         incr good
       } elseif {[is_buffer $inst]} {
@@ -426,7 +520,7 @@ foreach number [lsort -integer [dict keys $clusters]] {
       set tie_level [expr {$role eq "tie_high" ? "high" : "low"}]
       set tie_net [dict get $tie_nets $tie_level]
       set output [lindex [signal_iterms $inst OUTPUT] 0]
-      if {$tie_net eq "NULL" || [$output getNet] ne $tie_net} {
+      if {![moved $output] && ($tie_net eq "NULL" || [$output getNet] ne $tie_net)} {
         lappend faults "$role output not on [spare_tie_net $number $tie_level] ([net_state [$output getNet]])"
       }
       continue
@@ -439,7 +533,7 @@ foreach number [lsort -integer [dict keys $clusters]] {
       incr registers_kept [$inst isDoNotTouch]
       set register_faults {}
       set data [$inst findITerm D]
-      if {[$data getNet] eq "NULL" || [$data getNet] ne $tie_net} {
+      if {![moved $data] && ([$data getNet] eq "NULL" || [$data getNet] ne $tie_net)} {
         lappend untied "$name/D"
         lappend register_faults "D not on $tie_name ([net_state [$data getNet]])"
       }
@@ -473,12 +567,18 @@ foreach number [lsort -integer [dict keys $clusters]] {
     incr keep_count
     incr kept [$inst isDoNotTouch]
     foreach iterm [signal_iterms $inst INPUT] {
+      if {[moved $iterm]} {
+        continue
+      }
       if {[$iterm getNet] eq "NULL" || [$iterm getNet] ne $tie_net} {
         lappend untied [pin_name $iterm]
         lappend faults "$role/[[$iterm getMTerm] getName] not on $tie_name ([net_state [$iterm getNet]])"
       }
     }
     foreach iterm [signal_iterms $inst OUTPUT] {
+      if {[moved $iterm]} {
+        continue
+      }
       set loads [llength [net_loads [$iterm getNet]]]
       if {$loads > 0} {
         lappend faults "$role/[[$iterm getMTerm] getName] drives $loads [expr {$loads == 1 ? "load" : "loads"}]"
@@ -494,6 +594,9 @@ foreach number [lsort -integer [dict keys $clusters]] {
     lappend load_counts [llength $loads]
     foreach load $loads {
       lassign $load kind load
+      if {$kind eq "pin" && [moved $load]} {
+        continue
+      }
       if {$kind eq "port" || ![string match ${cluster}_* [[$load getInst] getName]]} {
         lappend faults "[spare_tie_net $number $level] also drives [expr {$kind eq "port" ? "port $load" : [pin_name $load]}]"
       }
@@ -502,12 +605,20 @@ foreach number [lsort -integer [dict keys $clusters]] {
 
   lappend tie_rows [list $cluster [spare_tie_net $number high] [lindex $load_counts 0] [spare_tie_net $number low] \
     [lindex $load_counts 1]]
-  lappend cluster_rows [list $cluster $x $y [dict size $members] [expr {[llength $faults] == 0}]]
-  if {[llength $faults] == 0} {
-    lappend complete_centres [list $cluster $x $y]
-  } else {
-    lappend incomplete [list $cluster $faults]
+  set used 0
+  dict for {role inst} $members {
+    incr used [dict exists $in_use [$inst getName]]
   }
+  if {[llength $faults] > 0} {
+    set state incomplete
+    lappend incomplete [list $cluster $faults]
+  } elseif {$used > 0} {
+    set state "in use"
+  } else {
+    set state complete
+    lappend complete_centres [list $cluster $x $y]
+  }
+  lappend cluster_rows [list $cluster $x $y [dict size $members] $state]
 }
 
 # Regions of the plan (Floorplan, Regions), in um from the core's south-west corner
@@ -542,10 +653,10 @@ foreach {name x0 y0 x1 y1} $regions {
 }
 set placed_rows {}
 foreach row $cluster_rows {
-  lassign $row label x y cells complete
+  lassign $row label x y cells state
   lassign [region_of $x $y] region distance
   dict lappend by_region $region [regsub {^spare_} $label {}]
-  lappend placed_rows [list $label $x $y $region $distance $cells $complete]
+  lappend placed_rows [list $label $x $y $region $distance $cells $state]
 }
 puts [format "  %-12s %8s  %s" region clusters "cluster numbers"]
 dict for {region labels} $by_region {
@@ -555,13 +666,12 @@ puts ""
 puts [format "  %-9s %8s %8s  %-13s %5s  %s" cluster x y region cells state]
 set outside 0
 foreach row $placed_rows {
-  lassign $row label x y region distance cells complete
+  lassign $row label x y region distance cells state
   set mark [expr {$distance > 0 ? "*" : ""}]
   if {$distance > 0} {
     incr outside
   }
-  puts [format "  %-9s %8.2f %8.2f  %-13s %5d  %s" $label $x $y "$region$mark" $cells \
-    [expr {$complete ? "complete" : "incomplete"}]]
+  puts [format "  %-9s %8.2f %8.2f  %-13s %5d  %s" $label $x $y "$region$mark" $cells $state]
 }
 if {$outside > 0} {
   puts "  * outside every region of the floorplan's table, counted with the nearest"
@@ -574,7 +684,10 @@ foreach row $tie_rows {
   puts [format "  %-9s %-20s %5d  %-20s %5d" {*}$row]
 }
 puts ""
-if {[llength $untied] == 0} {
+if {[llength $untied] == 0 && $change_file ne ""} {
+  puts "Every spare gate input and register D that the change list leaves alone is on its cluster's tie net\
+    of the level that $cluster_file gives."
+} elseif {[llength $untied] == 0} {
   puts "Every spare gate input and register D is on its cluster's tie net of the level that $cluster_file gives."
 } else {
   puts "Spare inputs not on their tie net: [llength $untied]"
@@ -583,7 +696,8 @@ if {[llength $untied] == 0} {
   }
   reason [summary [llength $untied] "spare input not tied" "spare inputs not tied" $untied]
 }
-puts "Registers in a scan chain with D tied low, SE from scan_en and CLK from [join $clock_ports { or }]: $registers_connected of $register_count"
+set data_rule [expr {$change_file eq "" ? "D tied low" : "D tied low or as listed"}]
+puts "Registers in a scan chain with $data_rule, SE from scan_en and CLK from [join $clock_ports { or }]: $registers_connected of $register_count"
 puts "Spare gates and tie cells marked dont_touch: $kept of $keep_count"
 puts "Spare registers marked dont_touch, as they are from the clock tree on: $registers_kept of $register_count"
 
@@ -610,11 +724,67 @@ if {[llength $intruders] > 0} {
   reason [summary [llength $intruders] "spare in a fence or macro halo" "spares in a fence or macro halo" $intruders]
 }
 
+# Spares in use
+if {$change_file ne ""} {
+  puts ""
+  set move_count [llength $moves]
+  set net_count [llength $new_nets]
+  puts "Change list $change_file: $move_count [expr {$move_count == 1 ? "pin move" : "pin moves"}],\
+    $net_count [expr {$net_count == 1 ? "new net" : "new nets"}]"
+  if {[llength $move_faults] == 0} {
+    puts "  every pin move and new net is in the layout as listed"
+  } else {
+    puts "  not in the layout as listed: [llength $move_faults]"
+    foreach text $move_faults {
+      puts "    $text"
+    }
+    reason [summary [llength $move_faults] "pin move of the change list not in the layout" \
+      "pin moves of the change list not in the layout" $move_faults]
+  }
+
+  set used_by_master [dict create]
+  set used_by_cluster [dict create]
+  foreach number [lsort -integer [dict keys $clusters]] {
+    foreach role [dict keys $roles] {
+      set inst [expr {[dict exists $clusters $number $role] ? [dict get $clusters $number $role] : "NULL"}]
+      if {$inst ne "NULL" && [dict exists $in_use [$inst getName]]} {
+        dict incr used_by_master [[$inst getMaster] getName]
+        dict lappend used_by_cluster $number $role
+      }
+    }
+  }
+  puts ""
+  puts "Spares in use and left, by cell"
+  puts [format "  %-24s %6s %6s %6s" cell spares "in use" left]
+  foreach master_name [lsort [dict keys $by_master]] {
+    set count [dict get $by_master $master_name]
+    set used [expr {[dict exists $used_by_master $master_name] ? [dict get $used_by_master $master_name] : 0}]
+    puts [format "  %-24s %6d %6d %6d" $master_name $count $used [expr {$count - $used}]]
+  }
+  puts [format "  %-24s %6d %6d %6d" total $spare_count [dict size $in_use] [expr {$spare_count - [dict size $in_use]}]]
+  puts ""
+  puts "Spares in use by cluster"
+  puts [format "  %-9s %6s  %s" cluster "in use" cells]
+  foreach number [dict keys $used_by_cluster] {
+    set roles_used [dict get $used_by_cluster $number]
+    puts [format "  %-9s %6d  %s" [format spare_%02d $number] [llength $roles_used] [join $roles_used " "]]
+  }
+  puts ""
+  puts "Complete clusters left: [llength $complete_centres] of [dict size $clusters]"
+}
+
 # Reach
 # Every standard cell outside the fences counts, taps included. Fill cells, the spares themselves, members of
 # a fence group and cells whose centre lies in a fence region are left out.
 puts ""
-puts [format "Reach from each cell centre to the centre of the nearest complete cluster (Manhattan, limit %g um)" $reach_limit]
+if {$change_file eq ""} {
+  puts [format "Reach from each cell centre to the centre of the nearest complete cluster (Manhattan, limit %g um)" $reach_limit]
+} else {
+  set limit_text [expr {$reach_applied ? "limit %g um" : "measured against %g um, not applied"}]
+  puts [format "Reach from each cell centre to the centre of the nearest complete cluster left (Manhattan, $limit_text)" \
+    $reach_limit]
+}
+set reach_miss ""
 set fences {}
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
@@ -694,11 +864,19 @@ if {[llength $complete_centres] == 0} {
       lassign $entry name x y distance label
       puts [format "    %-40s (%7.2f, %7.2f) %6.2f um from %s" $name $x $y $distance $label]
     }
-    reason [format "%d cells over the reach of %g um, worst %.2f um" $over $reach_limit [lindex $worst 3]]
+    set text [format "%d cells over the reach of %g um, worst %.2f um" $over $reach_limit [lindex $worst 3]]
+    if {$reach_applied} {
+      reason $text
+    } else {
+      set reach_miss $text
+    }
   }
 }
 
 puts ""
+if {$reach_miss ne ""} {
+  puts "Reach missed: $reach_miss. The limit fails the check only when REACH_LIMIT is given."
+}
 if {[llength $reasons] == 0} {
   puts "SPARES PASS"
   exit 0
