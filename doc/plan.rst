@@ -114,9 +114,11 @@ Settle interval and the fabric
 The engine drains its own reads and writes by counter, but it has no view of when the fabric commits a host
 write. Every use of SETTLE assumes that a host write accepted at a snoop port has committed SETTLE cycles
 later. The requirements give only a lower bound for the commit (after the mark, five cycles), so the upper
-bound must come from the fabric's specification at integration. The block takes it as the parameter
-SETTLE_MIN and never lets the settle interval act shorter, whatever software writes. A fabric that has no
-such bound would need commit indications at the snoop ports, which this block does not have.
+bound must come from the fabric's specification at integration. The block takes it as a floor under the
+settle interval and never lets the interval act shorter, whatever software writes. In the frozen RTL the
+floor is the parameter SETTLE_MIN (8 cycles). Release 1.3 makes it a register field that firmware sets, on
+the spares of the ECO database (`Settle floor`_). A fabric that has no such bound would need commit
+indications at the snoop ports, which this block does not have.
 
 Units
 -----
@@ -909,6 +911,97 @@ not be touched cannot be reconnected, and are then protected the same way.
 The spare area must be 1% to 2% of the cell area of release 1.1 (9,133.2 um2, run 12), so 91 to 183 um2,
 and the frozen layout has 50 clusters, 13 for control and 37 for reach (``make spares`` gives the count,
 area and reach of each layout).
+
+Settle floor
+------------
+
+The base masks of release 1.2 are taken as made, and the fabric's commit time is still not known. Release
+1.3 therefore turns the floor under the settle interval into a register field (SETTLE_MIN, 0x018) on the
+ECO database, built from its spare cells by a metal-only change. The RTL change is a patch
+(eco/settle_floor_rtl.patch) that make applies to a copy of rtl/, and the frozen RTL stays as it is. The
+register as software sees it is given in OSUNA-PME interface, Settle interval.
+
+Width and step
+~~~~~~~~~~~~~~
+
+The floor must reach at least 511 cycles, beyond the slow fabric of review case S3, which commits a host
+write about 400 cycles after acceptance, and a write is never taken as a floor below the value written. A field of
+one bit does both: the floor is 8 cycles (the base, and the reset value) or 512 cycles. A write of 9 or more
+sets 512, rounded up to the step or saturated above it. Each further bit would add a register, its hold and
+reset terms, a wider compare with the written value and with SETTLE, and a read-back term, while the spares
+near the register unit are already short for one bit (below). The floor in use is read back, so the block
+never shows a value that it does not use.
+
+The change needs 47 gates and one register for that bit:
+
+==========================  ======  ==================================================================
+Part                        Gates   Function
+==========================  ======  ==================================================================
+offset decode                6      address bits 11 to 2 equal to 0x006
+command in this cycle        4      lite edge, new command toggle, out of reset, and the decode
+write with both low strobes  3      a write, WSTRB[1:0], and the field's write enable
+written value above 8        12     any of WDATA[15:4], or WDATA[3] with any of WDATA[2:0]
+next state                   3      hold or write, cleared by reset
+512 in force                 6      field set, SETTLE[15:9] all zero, out of reset
+settle interval in use       10     bits 8 to 0 cleared and bit 9 set while 512 is in force
+read back                    3      512 in place of 8 at 0x018
+==========================  ======  ==================================================================
+
+Against the spares, by cell (metal/settle_floor.txt gives the logic, and the six clusters within 26 um of
+the settle registers u_regs.cfg_settle_q are spare_00, 01, 03, 13, 41 and 42):
+
+==============  ======  =========================  ==========================
+Cell            Needed  In the six clusters        Taken (run 20)
+==============  ======  =========================  ==========================
+SDFHx2          1       12                         1
+NAND2           10      12                         10
+NOR2            3       12                         3
+AND2            7       6                          7
+OR2             1       6                          1
+NAND3           8       6                          8
+NOR3            6       6                          6
+XOR2            2       6                          2
+AOI22           1       6                          1
+AO22 (mux)      4       6                          4
+INV             5       18                         5
+==============  ======  =========================  ==========================
+
+The six clusters fall short by one AND2 and two NAND3, so the change takes spares from eight clusters, the
+farthest 45 um from the settle registers (spare_23 and spare_39). Of the clusters that it takes from, none
+stays complete, and the reach to the remaining complete clusters grows beyond 25 um around the register
+unit (``make spares`` on the metal-only layout gives it).
+
+Compare depth and timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+cfg_settle_q takes the larger of SETTLE and the floor at the next edge. Against a floor of 512 the compare
+is a check that SETTLE[15:9] are all zero: a NAND3 on each group of three bits, a NOR3 with the field, and
+an inverter that drives the ten gates in front of cfg_settle_q's D pins, four stages whatever the width of
+SETTLE. A ripple compare of a wider field through x1 spares 25 to 55 um apart would take most of the cycle
+at SS with the raised capacitance.
+
+The spares are taken along the logic outward from the pins that it drives: each gate, once every gate that
+it drives has its spare, takes the free spare of its kind nearest the mean of its loads and of the cells
+that drive its inputs (metal/spare_logic.tcl). No spare is named by hand. A draft of the change was timed at
+SS on the ECO database with the raised extraction before the RTL patch and the width were fixed (run 20).
+The draft placed the gates by their loads alone and in the order of the compare first. Its compare path
+had +329 ps of slack, but the read-back gate of bit 9 had gone to a cluster 38 um from its register, and the
+existing read path through it, already the longest into that register, missed by 34.1 ps. In the change as
+made, the read-back gates take their spares first and every gate is pulled towards the cells that drive it,
+and the read path meets with +30.1 ps and the compare path with +279.6 ps.
+
+Proof and scan
+~~~~~~~~~~~~~~
+
+The metal-only layout is judged by its own sign-off configuration (signoff/osuna_pme_metal.toml), which
+names its own design file (eco/settle_floor.json) for the patched RTL and testbench, and as its
+synthesized netlist the patched RTL synthesized by the flow's own script. The equivalence checker proves
+the layout's netlist equal to the patched RTL. It pairs registers by name, so the proof's copy of the
+netlist gives the spare register the name that synthesis gives the RTL register it holds. Each spare
+register's D takes the RTL register's true next value, and its QN, the only output, feeds the logic as the
+complement. A change whose register held the complement instead fails the proof (``make
+floor-bad-inputs``). The spare register stays on its scan chain, with SE, SI and its QN chain net as
+before, so every chain keeps its length and the scan shift simulation runs through all 16 chains.
 
 Protocol model
 --------------

@@ -8,10 +8,18 @@ METAL_REHEARSAL := $(METAL_DIR)/rehearsal_change.txt
 METAL_COMMON := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings.tcl $(SDC_FUNC) $(LAYOUT_HOOKS) \
 	$(KIT_UPDATE_DIR)/layer_rc.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules $(METAL_SCRIPT_DIR)/pin_moves.tcl
 
-# The change to make, a list of pin moves. A real fix is written as such a list and given on the command line
-# (make metal METAL_CHANGE=FILE); without one the rehearsed change is made.
-METAL_CHANGE ?= $(METAL_REHEARSAL)
-export METAL_DIR METAL_START METAL_REHEARSAL METAL_CHANGE
+# The change to make, a list of pin moves. The settle floor's list is built from its description
+# (metal/settle_floor.txt); another list can be given on the command line (make metal METAL_CHANGE=FILE), such
+# as the rehearsed change of release 1.2 ($(METAL_REHEARSAL)).
+METAL_LOGIC := $(METAL_SCRIPT_DIR)/settle_floor.txt
+METAL_LOGIC_CHANGE := $(METAL_DIR)/settle_floor_change.txt
+METAL_LOGIC_REGISTERS := $(METAL_DIR)/settle_floor_registers.txt
+METAL_CHANGE ?= $(METAL_LOGIC_CHANGE)
+export METAL_DIR METAL_START METAL_REHEARSAL METAL_CHANGE METAL_LOGIC METAL_LOGIC_CHANGE METAL_LOGIC_REGISTERS
+
+# The base is the ECO layout as make rebuilds it, byte for byte that of release 1.2 (run 17).
+METAL_BASE_SHA256 := 9570e5a86f7e99cca4f16f0b4c47adf51a910f12eaece46090dd12a743975b7e
+METAL_BASE_DEF := $(ECO_DIR)/5_final.def
 
 define metal_step
 	@mkdir -p $(METAL_DIR)
@@ -24,8 +32,23 @@ $(METAL_REHEARSAL): $(METAL_START) $(METAL_SCRIPT_DIR)/rehearsal.tcl $(FLOW_DIR)
 	@sed -n '/^Rehearsal: buffers set aside/,/^Rehearsal: [0-9]* buffers within/p' $(METAL_DIR)/rehearsal.log
 	@grep -E '^Rehearsal: (chose|[0-9.]+ um|setup)' $(METAL_DIR)/rehearsal.log
 
+# the settle floor's change list, with the spares taken along its logic outward from the registers it drives,
+# and its netlist before routing
+$(METAL_LOGIC_CHANGE) $(METAL_LOGIC_REGISTERS) $(METAL_DIR)/0_change.v &: $(METAL_START) $(METAL_LOGIC) $(METAL_SCRIPT_DIR)/spare_logic.tcl \
+    $(FLOW_DIR)/spare_cells.tcl $(METAL_COMMON) $(METAL_DIR)/base.sha
+	$(call metal_step,spare_logic)
+	@grep -E '^Spare logic: (by|[0-9]+ spares)' $(METAL_DIR)/spare_logic.log
+
+# The stage fails on any other base.
+$(METAL_DIR)/base.sha: $(METAL_BASE_DEF) FORCE
+	@mkdir -p $(@D)
+	@echo "$(METAL_BASE_SHA256)  $(METAL_BASE_DEF)" > $@.new
+	@sha256sum --quiet -c $@.new || { echo "METAL BASE FAIL: $(METAL_BASE_DEF) is not release 1.2's ECO layout (sha256 $(METAL_BASE_SHA256))"; rm $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # pin moves, and the routes of the nets that they touch
-$(METAL_DIR)/1_route.odb $(METAL_START_CELLS) &: $(METAL_START) $(METAL_CHANGE) $(METAL_SCRIPT_DIR)/route.tcl $(METAL_COMMON)
+$(METAL_DIR)/1_route.odb $(METAL_START_CELLS) &: $(METAL_START) $(METAL_CHANGE) $(METAL_SCRIPT_DIR)/route.tcl $(METAL_COMMON) \
+    $(METAL_DIR)/base.sha
 	$(call metal_step,route)
 	@grep -E '^(Change|Route|Base layers|Rerouted): ' $(METAL_DIR)/route.log
 
@@ -81,9 +104,14 @@ metal-bad-inputs: $(METAL_START) $(METAL_DIR)/2_final.odb $(METAL_START_CELLS)
 	@grep '^metal_fill_moved: ' $(CASES_DIR)/metal_fill_moved_case.log
 	$(call must_fail,metal-base-layers METAL_BASE_DB=$(CASES_DIR)/metal_fill_moved.odb METAL_BASE_LOG=$(CASES_DIR)/metal_fill_moved_base.log,metal_fill_moved,^METAL BASE LAYERS FAIL: .*1 cell moved)
 
-# The metal-only netlist against the frozen RTL, as the ECO netlist is
+# A metal-only netlist that keeps the function, such as the rehearsed change's, against the frozen RTL. The
+# settle floor changes the function, and its proof is equiv-floor (eco/settle_floor.mk).
 equiv-metal: $(EQUIV_DIR)/metal/pass
 
 $(EQUIV_DIR)/metal/pass: $(METAL_DIR)/2_final.v $(NETLIST) $(EQUIV_JOB) $(EQUIV_NETLIST_HOOK)
 	$(call equivalence_job,$(@D),$<,--remove-port scan_out,$(EQUIV_NETLIST_HOOK_CMD),scan_en: 0)
 	touch $@
+
+# hand-off views of the metal-only layout, with the raised extraction (its spare map, which marks the spares in
+# use, is in the Makefile with the others)
+$(eval $(call handoff_views,$(VIEW_DIR)/metal,$(METAL_DIR)/2_final.odb,$(METAL_DIR)/2_final.gds,$(METAL_DIR)/2_final.v,$(KIT_UPDATE_DIR)/rcx_patterns.rules))
