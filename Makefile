@@ -78,13 +78,14 @@ $(NETLIST): $(SYNTH_DIR)/$(TOP).v $(SYNTH_NETLIST_HOOK)
 -include flow/kit_update.mk
 -include eco/eco.mk
 -include metal/metal.mk
+-include eco/settle_floor.mk
 
 # The ECO's repair steps call procs of the layout hooks.
 $(ECO_DIR)/3_route.odb $(ECO_DIR)/5_final.odb: $(LAYOUT_HOOKS)
 
 # hand-off views of both layouts
 .PHONY: handoff
-handoff: $(VIEW_DIR)/frozen/all $(VIEW_DIR)/eco/all
+handoff: $(VIEW_DIR)/frozen/all $(VIEW_DIR)/eco/all $(VIEW_DIR)/metal/all
 
 # spare map of a layout's views: folder, database, and the change list of a metal-only change if any
 define spare_map
@@ -97,6 +98,7 @@ endef
 
 $(eval $(call spare_map,$(VIEW_DIR)/frozen,$(BUILD_DIR)/6_final.odb))
 $(eval $(call spare_map,$(VIEW_DIR)/eco,$(ECO_DIR)/5_final.odb))
+$(eval $(call spare_map,$(VIEW_DIR)/metal,$(METAL_DIR)/2_final.odb,$(METAL_LOGIC_CHANGE)))
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -122,12 +124,14 @@ check-floorplan-def:
 	DEF_FILE=$(DEF_FILE) $(PNR) flow/check_floorplan.tcl
 
 # equivalence: the reference is the RTL as word-level cells, and each job runs in the real folder with its inputs below it
+# Arguments: folder, netlist, reference options, netlist filter, constants, and for a patched design its RTL files,
+# the folder of its synthesis and the filter's further arguments.
 define equivalence_job
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(REFERENCE_CMD) $(3) -o $(1)/in/ref.v --findings $(1)/in/ref.found $(RTL_FILES) > $(1)/reference.log 2>&1 \
+	$(REFERENCE_CMD) $(3) -o $(1)/in/ref.v --findings $(1)/in/ref.found $(or $(6),$(RTL_FILES)) > $(1)/reference.log 2>&1 \
 	  || { tail -n 20 $(1)/reference.log; exit 1; }
-	$(4) $(2) > $(1)/in/net.v
-	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
+	$(4) $(2) $(8) > $(1)/in/net.v
+	cp -r $(or $(7),$(SYNTH_DIR))/hints $(1)/in/hints
 	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
 	    -e 's|@CONSTANTS@|$(5)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_SECONDS)|' \
 	    $(EQUIV_JOB) > $(1)/job.yaml
@@ -231,12 +235,15 @@ vt-share: $(NETLIST) $(VT_DEF)
 SIGNOFF_FLAGS := --record
 
 signoff: $(NETLIST) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v \
-    $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.gds $(ECO_DIR)/5_final.v $(KIT_UPDATE_FILES)
+    $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.gds $(ECO_DIR)/5_final.v $(KIT_UPDATE_FILES) \
+    $(FLOOR_SOURCES) $(FLOOR_NETLIST) $(METAL_DIR)/2_final.def $(METAL_DIR)/2_final.gds $(METAL_DIR)/2_final.v
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) frozen-checks || status=1; \
 	$(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(SIGNOFF_RUN) $(FLOOR_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_metal || status=1; \
+	$(MAKE) metal-checks || status=1; \
 	exit $$status
 
 # the project's own checks on the frozen layout
@@ -259,7 +266,16 @@ signoff-early: $(BUILD_DIR)/$(LAST_STAGE).def
 
 # continuous integration
 ci:
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP).ci
+	$(MAKE) floor-sources
+	status=0; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP).ci \
+	  > build/signoff_ci.log 2>&1 & frozen=$$!; \
+	$(SIGNOFF_RUN) $(FLOOR_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP)_metal.ci \
+	  > build/signoff_metal_ci.log 2>&1 & patched=$$!; \
+	wait $$frozen || status=1; \
+	wait $$patched || status=1; \
+	cat build/signoff_ci.log build/signoff_metal_ci.log; \
+	exit $$status
 	$(MAKE) place
 	$(MAKE) check-placed
 	$(MAKE) equiv

@@ -167,3 +167,73 @@ design as it stood and after the fix.
        taken in the first cycle after it, so the interface asks for at least three edges.
      - Bench run lite_reset: a read or a write cut by the reset at every offset from 0 to 12 core cycles,
        for pulses of three and five lite edges, then four reads that must answer their own registers.
+
+Settle floor (release 1.3)
+--------------------------
+
+The plan of the settle floor (OSUNA-PME plan, Settle floor) was reviewed in the same way before its RTL
+patch and width were fixed, for ordinary operation, limits and mode changes, and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The metal configuration takes the common file's design key, so equiv, rtl and gatesim judge the
+       patched layout against the frozen RTL, synthesis and bench. The frozen bench expects 0x018 to read 8
+       and ignore writes, so all three fail after a floor write, and a waiver would then hide a true
+       mismatch, such as a spare register whose QN holds the complement of the RTL register.
+     - high
+     - The metal configuration names its own design file for the patched RTL and bench copies, and its own
+       synthesis of the patched RTL by the same script; the common file holds no design key. Each spare
+       register's D takes the RTL register's true next value. The equivalence checker proves the patched
+       netlist equal to the patched RTL, and no waiver stands for equiv or rtl without that proof.
+     - Whole sign-off run of the metal configuration (run 21); ``make equiv-floor`` (equivalent, run 20),
+       and ``make floor-bad-inputs``, where a register that holds the complement fails the proof at
+       s_axil_rdata[3].
+   * - E2
+     - A field of 8 bits with hold, reset, read-back, compare and select needs about 8 registers and 55
+       gates, 6 to 11 clusters, where 2 clusters stand at the register unit and the reach around the
+       control units is lost.
+     - high
+     - One bit (8 or 512 cycles). The plan counts its 47 gates and one register by cell against the six
+       clusters within 26 um of the settle registers before the patch was fixed. The spare report runs on
+       the metal layout with the change list and gives the reach to the complete clusters left.
+     - The plan's table; ``make spares`` on the metal layout (48 spares in use, 42 complete clusters left,
+       run 20).
+   * - E3
+     - cfg_settle_q takes max(SETTLE, floor) at the next edge. A ripple compare through x1 spares 25 to 55
+       um apart takes 650 to 1,000 ps at SS with the raised capacitance, against about 740 ps, and the
+       metal stage has no repair.
+     - high
+     - The compare against 512 is four stages (NAND3, NOR3, inverter, AND2), and the spares are taken
+       outward from the pins that the logic drives. A draft change list was timed at SS on the ECO database
+       before the patch and the width were fixed.
+     - Run 20: draft compare path +329 ps and read-back -34.1 ps, then +279.6 and +30.1 ps; sign-off timing
+       of the metal layout (run 21).
+   * - E4
+     - Firmware writes 0 to the floor and 0 to SETTLE, so the hold's settle step ends the next cycle. A host
+       write accepted just before the hold reaches the bitmap up to five cycles later, the final copy misses
+       it and the page is remapped with the old line, with no error.
+     - high
+     - The settle interval in use is never below 8 cycles whatever is written; a floor below 8 acts as 8.
+     - Bench test floor_write, check floor_zero (run ``+test=registers,settle_floor,floor_write`` of the
+       patched testbench): SETTLE and the floor written 0, host writes committing 7 cycles late, each
+       barrier and hold within 4 cycles of the first hold's delay past its 8-cycle interval, and the
+       destination checked line by line at each remap. Bad input regs_floor_below (an RTL copy whose interval
+       may fall under 8) fails it (``make floor-bench-bad-inputs``).
+   * - E5
+     - The project's slow-fabric case (S3) commits a write near cycle 400. An 8-bit field in cycles tops
+       out at 255, and a write of 400 truncated to 8 bits gives 144, so a SETTLE of 200 loses writes.
+     - medium
+     - The floor reaches 512 cycles. A write is never taken as a floor below the value written: above the
+       range it saturates, and a value off the step rounds up.
+     - Bench test floor_write, check floor_register: writes of 0, 1, 7, 8, 9, 400, 511, 512, 513, 1000
+       and 0xFFFF, and every byte strobe case, each read back as the floor in use; check floor_raised: SETTLE
+       under the floor raised to 512 and one above it kept, with barriers and holds that last the floor.
+       Bad inputs regs_floor_fixed, regs_floor_strobes and regs_floor_unused fail them.

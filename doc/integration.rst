@@ -3,9 +3,11 @@ OSUNA-PME integration notes
 
 These notes are for the expander top that places osuna_pme. The block is one flat macro of 216.162 x
 145.530 um with its supply pins on M9 and its signal pins on M4 (west and east edges) and M5 (north and
-south edges). Two databases are handed over, the frozen layout and the ECO layout that takes the kit update.
-They have the same outline, pins, macros and feedthrough stages, and either can be placed. What is seen at
-the ports and registers is specified in OSUNA-PME interface, and the inside is described in OSUNA-PME plan.
+south edges). Three databases are handed over: the frozen layout, the ECO layout that takes the kit update,
+and the metal-only layout of release 1.3, which adds the settle floor to the ECO layout by its wires alone.
+They have the same outline, pins, macros and feedthrough stages, and the ECO and metal-only layouts share
+their base masks. The metal-only layout is the one that goes to the expander top. What is seen at the ports
+and registers is specified in OSUNA-PME interface, and the inside is described in OSUNA-PME plan.
 
 Clocks
 ------
@@ -51,12 +53,21 @@ The settle interval and the fabric
 ----------------------------------
 
 The engine cannot see when the fabric commits a host write. It assumes that a write accepted at a snoop
-port commits within SETTLE cycles, and SETTLE never acts below the parameter SETTLE_MIN, which is 8 cycles
-in both databases (register 0x018 reads it back). The expander must therefore guarantee that the fabric
-commits every host write within 8 ``clk`` cycles of its acceptance at the snoop port. If a write commits
-later than the programmed SETTLE, a round or the final copy can read the line before the write lands, and
-the page is remapped with the old data of that line. No error is reported. A fabric with a longer commit
-time needs the block rebuilt with a larger SETTLE_MIN, or software that programs SETTLE above that time.
+port commits within the settle interval in use, the larger of SETTLE (0x00C) and the floor in SETTLE_MIN
+(0x018). If a write commits later, a round or the final copy can read the line before the write lands, and
+the page is remapped with the old data of that line. No error is reported.
+
+In the metal-only layout of release 1.3, SETTLE_MIN is a register that software writes. It resets to 8
+cycles, so a block whose firmware never writes 0x018 behaves cycle for cycle as release 1.2. A write of the
+fabric's longest commit time in ``clk`` cycles raises the floor to 512 cycles when that time is above 8
+(OSUNA-PME interface, Settle interval, gives the rounding). Firmware must therefore write SETTLE_MIN once
+after each core reset, before it enables the engine, whenever the fabric can commit a host write more than
+8 cycles after its acceptance at the snoop port. Nothing else changes for the top: the ports, pins, pin
+order, clocks, timing budgets and views are those of the ECO layout.
+
+In the frozen and ECO layouts of release 1.2, SETTLE_MIN is read-only and reads 8. With them the expander
+must guarantee that the fabric commits every host write within 8 ``clk`` cycles, or software must program
+SETTLE above the fabric's commit time.
 
 Port timing
 -----------
@@ -138,9 +149,9 @@ captures 0 in every capture cycle, since its D is tied low.
 Spare cells and metal-only changes
 ----------------------------------
 
-Both databases hold 50 clusters of spare cells in their base layers (OSUNA-PME plan, Spare cells): 1,050
-cells and 135.6 um2, with every standard cell outside the feedthrough fences within 25 um of a complete
-cluster. Each cluster has two spare scan registers, 17 gates and its own TIEHI and TIELO cells. The gates'
+The three databases hold 50 clusters of spare cells in their base layers (OSUNA-PME plan, Spare cells):
+1,050 cells and 135.6 um2, with every standard cell of the frozen and ECO layouts within 25 um of a complete
+cluster. The metal-only layout uses 48 of them and leaves 42 clusters complete. Each cluster has two spare scan registers, 17 gates and its own TIEHI and TIELO cells. The gates'
 inputs are tied and their outputs are open. The spare registers are on the scan chains and clocked from
 leaves of the clk tree, with D tied low. ``make spares`` reports the spares of a layout by cell and region,
 their tie nets and the reach, and ``make handoff`` writes the spare map (osuna_pme_spares.txt) of each
@@ -166,12 +177,19 @@ leave a net with two drivers, or with loads and no driver. ``make metal METAL_CH
 pins and routes only the nets that they touch, with the few neighbours that the router moves. It checks
 placement, antennas and wiring, confirms that every cell, fill included, stands as at the start, and
 writes build/osuna_pme_metal/2_final (DEF, netlist, GDS, SPEF with the raised rules, and timing at SS and
-FF). ``make equiv-metal`` and the scan shift simulation are then run on the new netlist, and the layout is
-judged with signoff/osuna_pme_metal.toml, which keeps the ECO layout's base layers, ports, pins, pin order,
-outline and clock tree. Its goals allow no cell added, removed, resized or moved and at most 20 nets
-rerouted, and a larger fix states its own bound there. For a functional fix, equivalence is against the
-fixed RTL and its synthesized netlist, and the testbench runs on the fixed RTL. Without ``METAL_CHANGE``,
-``make metal`` makes the rehearsed change, which keeps the function.
+FF). The layout is judged with signoff/osuna_pme_metal.toml, which keeps the ECO layout's base layers, ports,
+pins, pin order, outline and clock tree, and allows no cell added, removed, resized or moved. For a
+functional fix, equivalence is against the fixed RTL and its synthesized netlist, and the testbench runs on
+the fixed RTL, each named by the configuration's own design file.
+
+Release 1.3 makes one such fix, the settle floor. Its logic is described gate by gate in
+metal/settle_floor.txt, by the registers whose nets it joins and the kinds of spare it needs, and ``make
+metal`` builds its change list from that description (metal/spare_logic.tcl), taking each spare by query.
+The RTL and testbench changes are patches in eco/ that make applies to copies, ``make equiv-floor`` proves
+the new netlist equal to the patched RTL, and ``make metal-checks`` runs the project's own checks on the
+new layout. The stage refuses any base other than the ECO layout of release 1.2. The change rerouted 122
+nets (run 20), and the configuration bounds them at 150. ``make metal METAL_CHANGE=FILE`` takes another
+list, such as the rehearsed change of release 1.2, which keeps the function (``make equiv-metal``).
 
 On the layout of a metal-only change, ``make spares`` and the spare map take its change list as
 ``SPARE_CHANGE=FILE``. A spare is in use when the list moves one of its pins. The report then checks that
@@ -184,7 +202,9 @@ clusters are all complete, so with a change list a miss is printed and fails the
 Views
 -----
 
-``make handoff`` writes the views of both databases, in build/handoff/frozen and build/handoff/eco.
+``make handoff`` writes the views of the three databases, in build/handoff/frozen, build/handoff/eco and
+build/handoff/metal. The metal-only layout's views are timed with the raised extraction, like the ECO
+layout's, and its spare map marks the 48 spares that the settle floor uses.
 
 ============================  ==========================================================================
 View                          Contents

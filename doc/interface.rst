@@ -257,8 +257,8 @@ addresses and bits 1:0 are ignored.
      - SETTLE
      - RW
      - 64
-     - [15:0] settle interval in cycles. Values under SETTLE_MIN act as SETTLE_MIN, and the register reads
-       back what was written
+     - [15:0] settle interval in cycles. Values under the floor (SETTLE_MIN) act as the floor, and the
+       register reads back what was written
    * - 0x010
      - THRESHOLD
      - RW
@@ -271,9 +271,10 @@ addresses and bits 1:0 are ignored.
      - [3:0] most re-copy rounds after the first pass
    * - 0x018
      - SETTLE_MIN
-     - RO
+     - RW
      - 8
-     - [15:0] the fabric's longest commit time for a host write, set at integration (see `Settle interval`_)
+     - [15:0] floor under the settle interval in cycles, 8 or 512, read as the floor in use. Written only
+       with WSTRB[1:0] both set; see `Settle interval`_. Read-only in the release 1.2 layouts
    * - 0x020
      - DESC_TAG
      - RW
@@ -390,12 +391,53 @@ Settle interval
 
 The engine counts its own reads and writes, but it cannot see when the fabric commits a host write. It
 relies on the settle interval instead: a host write accepted at a snoop port in cycle *c* must have
-committed in the fabric by cycle *c* + SETTLE. If it commits later, the final copy or a later round can read
-the old line, and the write is lost without an error. The fabric's longest commit time is therefore a
-figure of the expander's integration. It is given to the block as the parameter SETTLE_MIN, which SETTLE_MIN
-reads back, and SETTLE values under it act as SETTLE_MIN. This block is built with SETTLE_MIN at 8 cycles,
-which is right only for a fabric that commits every host write within 8 cycles of its acceptance. SETTLE
-resets to 64 or to SETTLE_MIN, whichever is larger.
+committed in the fabric by cycle *c* + S, where S is the settle interval in use. If it commits later, the
+final copy or a later round can read the old line, and the write is lost without an error. The fabric's
+longest commit time is therefore a figure of the expander's integration, which software gives the block.
+
+The settle interval in use is the larger of SETTLE and the floor that SETTLE_MIN holds. The floor is 8
+cycles after a core reset and never less, whatever is written, because a snooped host write reaches the
+bitmap up to five cycles after acceptance and the rows of a round are read only once that has passed. The
+settle interval is used by three waits: the first pass after a page goes live, the round barrier after each
+parity flip, and the settle step of a hold.
+
+SETTLE_MIN holds one bit, so the floor is either 8 or 512 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Write to SETTLE_MIN, WDATA[15:0]
+     - Floor, as read back
+     - Note
+   * - 0 to 8
+     - 8
+     - the base floor, also after a core reset
+   * - 9 to 512
+     - 512
+     - rounded up to the step of 512 cycles
+   * - 513 to 65,535
+     - 512
+     - saturated at the top of the range
+
+A write is never taken as a floor below the value written, except above the range, where it saturates. The
+step is coarse because the field is built from the spare cells of the ECO database. One bit reaches beyond
+511 cycles, past a slow fabric that commits a write about 400 cycles after acceptance. The
+plan gives the cell count (Settle floor).
+
+The value is a 16-bit count, so a write changes the floor only with WSTRB[1:0] both set. WDATA[31:16] and
+WSTRB[3:2] are ignored, and a write with WSTRB[1:0] not both set leaves the floor as it was. Every write
+answers OKAY, and bits 31:16 read 0. A lite reset alone keeps the floor.
+
+A wait takes its length when it begins and keeps it, so a write to SETTLE or SETTLE_MIN does not change a
+first pass, a round barrier or a hold that is already waiting. A wait that begins more than four core cycles
+after the write's response handshake (BVALID and BREADY) uses the new value. A page held while a floor
+write lands therefore keeps the length of its settle step, and the next wait of any slot takes the new
+floor.
+
+In the release 1.2 layouts (the frozen and ECO databases), SETTLE_MIN is read-only. It reads 8 and ignores
+writes, so their floor is 8 cycles and only SETTLE can lengthen the settle interval. SETTLE resets to 64 in
+both releases.
 
 Resets
 ------

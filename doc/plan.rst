@@ -537,6 +537,25 @@ added short delay chains of one or two buffers on 193 of about 2,100 macro input
 um2, half of them on u_buffer0), as run 08 records. Repair that pads only the ends that miss, with the hold
 cells, leaves 18 cells on 17 macro inputs, 16 of them on the metadata macro (run 12).
 
+The taps are chosen after the tree is built: each SRAM gets a buffer beside its clock pins, and the tree
+stage joins that buffer to whichever ungated tree net within 40 um comes nearest to its target arrival on
+placement estimates. The tree therefore decides which leads are on offer, and a new tree changes them.
+Release 1.2's tree, for the same sinks as release 1.1's, left u_buffer1, u_buffer3 and u_meta 34.5, 33.8 and
+21.3 ps ahead of their drivers at SS (14.1, 13.4 and 6.5 ps at FF) on routed wires, and their inputs need 328
+hold cells; u_queue.u_ram met its lead but its drivers spread over 25 ps, and takes 56 more (run 19).
+
+A later base-layer revision should build the taps before the tree, so that the tree has to meet them. Each
+macro group (the bitmap pair of each port, the west and east copy buffer pairs, the metadata macro and the
+descriptor macro) would get a tap buffer at its clock pins, with the macro pins kept on that buffer's net as
+now. The tap buffer's input then goes to the tree builder as an ordinary sink with a latency of its own, the
+planned lead plus the tap's own delay, so that the builder delivers the clock to it that much earlier than to
+the registers around it. Where the builder cannot take a latency on a pin, a fixed delay stage of one or two
+buffers behind an earlier leaf does the same. The tree stage should then stop when a macro misses: on routed
+wires at FF each SRAM's lead over the mean of its drivers should be at least 22 ps (the lowest in release
+1.1 was 22.8 ps, with 18 hold cells on all ten macros), and the check should report each macro's earliest
+driver. On the layouts of runs 12 and 17 that bound passes release 1.1 and stops release 1.2 at the three
+macros. Neither form has been tried in this flow, and release 1.3 changes no base layer.
+
 Power grid and IR drop
 ----------------------
 

@@ -122,8 +122,10 @@ review R2), the sharing of the 256 buffer entries between slots, poison, the des
 page's late responses reaching a new page (R6) is covered only in part, by the rule that the slot stays
 allocated until its counters are zero. The two slots always hold different pages in different frames,
 which the descriptor queue's ordering rule guarantees, so two migrations of one page are not modelled.
-The settle is taken to cover the fabric's commit delay, which the block cannot observe and takes from the
-SETTLE_MIN parameter. At most one host write per line is in flight, which assumes that
+The settle is taken to cover the fabric's commit delay, which the block cannot observe. It is the settle
+interval in use, the larger of SETTLE and the floor in SETTLE_MIN: the parameter of 8 cycles in the frozen
+RTL, and in release 1.3 a register that firmware sets to 8 or 512 cycles. At most one host write per line is
+in flight, which assumes that
 the fabric commits writes to one address in order. THRESHOLD is 1, so every dirty line leads to a round
 until ROUND_LIMIT.
 
@@ -131,7 +133,9 @@ The mark pipeline model leaves out the copy engine and the fabric. The barrier p
 cycles after the flip, which is the earliest that the real barrier can pass. SETTLE is 4 rather than 64,
 the worst case that still passes (see the decisions below). A larger SETTLE only moves the reads later,
 after which no mark can reach those rows. A finished slot is not taken again, and aborts and resets are
-not in this model.
+not in this model. In the design each wait takes the interval in use when it begins and keeps it, so a write
+to SETTLE or to the floor never shortens a wait in progress, and each wait of the model stands for one such
+wait with its own interval. The models do not vary the interval from one wait to the next.
 
 Both models allow two host writes in a run. With three writes, both still pass, but the liveness pass of
 rumur, which runs on one thread, makes them too slow for routine use (see the results).
@@ -148,7 +152,9 @@ to pass.
    the hold is written into its row at the edge that ends the third cycle of the hold, so the final read
    may come in the fourth cycle at the earliest. With SETTLE at 3 the model fails. After a flip the
    pipeline alone needs 2 cycles, because only writes encoded up to the flip cycle go to the old rows.
-   The plan's smallest SETTLE, 8, covers both.
+   The plan's smallest settle interval, 8, covers both, and it is a floor that no write can lower: with
+   SETTLE and the floor register of release 1.3 both written 0, the interval in use stays 8 (design
+   review E4).
 2. The encode stage reads and sets the fresh flag in the same cycle, so a second mark to the row in the
    next cycle writes one bit. Setting the flag at the macro write loses the first mark (counterexample
    5 below).

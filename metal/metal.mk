@@ -115,3 +115,14 @@ $(EQUIV_DIR)/metal/pass: $(METAL_DIR)/2_final.v $(NETLIST) $(EQUIV_JOB) $(EQUIV_
 # hand-off views of the metal-only layout, with the raised extraction (its spare map, which marks the spares in
 # use, is in the Makefile with the others)
 $(eval $(call handoff_views,$(VIEW_DIR)/metal,$(METAL_DIR)/2_final.odb,$(METAL_DIR)/2_final.gds,$(METAL_DIR)/2_final.v,$(KIT_UPDATE_DIR)/rcx_patterns.rules))
+
+# picture of the change: the spares in use, the spares left and the new nets
+METAL_PICTURE := $(METAL_DIR)/osuna_pme_metal.png
+
+$(METAL_PICTURE): $(METAL_DIR)/2_final.def $(METAL_CHANGE) $(METAL_SCRIPT_DIR)/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
+	  $(METAL_SCRIPT_DIR)/picture.tcl > $(METAL_DIR)/picture.log 2>&1 || { tail -n 20 $(METAL_DIR)/picture.log; exit 1; }
+	@grep '^Metal picture' $(METAL_DIR)/picture.log
+
+.PHONY: metal-picture
+metal-picture: $(METAL_PICTURE)

@@ -436,7 +436,7 @@ file rename -force $change_file.new $change_file
 
 # Report
 puts "Spare logic: [llength $taken] spares for [llength $gates] gates and [llength $spare_registers] registers, [llength $cuts] pins cut"
-puts [format "  %-20s %-9s %-28s %8s" signal kind spare "from loads (um)"]
+puts [format "  %-20s %-9s %-28s %8s" signal kind spare "from target (um)"]
 foreach entry $taken {
   lassign $entry output kind name cluster distance
   puts [format "  %-20s %-9s %-28s %8s" $output $kind $name [microns $distance]]

@@ -1,5 +1,5 @@
-# Settings that the frozen and the ECO configurations share
-design = "design.json"
+# Settings that every configuration shares. Each names its own design file, since the metal-only change has
+# patched sources.
 
 # lite_clk is clk divided by two outside the block, edge-aligned at the pins
 related_clocks = [["clk", "lite_clk"]]

@@ -1,4 +1,5 @@
 include = ["signoff/osuna_pme.limits.toml", "signoff/osuna_pme.common.toml"]
+design = "design.json"
 
 # CI judges the placed stage's DEF with -D stage=4_place
 [vars]

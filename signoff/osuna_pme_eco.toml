@@ -1,4 +1,5 @@
 include = ["signoff/osuna_pme.limits.toml", "signoff/osuna_pme.common.toml"]
+design = "design.json"
 
 # The ECO's own layout. The frozen layout with the raised extraction, before any edit, is judged with
 # -D layout=osuna_pme -D stage=6_final.
