@@ -266,7 +266,7 @@ signoff-early: $(BUILD_DIR)/$(LAST_STAGE).def
 
 # continuous integration
 ci:
-	$(MAKE) floor-sources
+	$(MAKE) floor-sources kit-update
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP).ci \
 	  > build/signoff_ci.log 2>&1 & frozen=$$!; \
