@@ -32,6 +32,9 @@ lite_clk    SS      261.3 ps (259 to 266)       262.8 ps
 lite_clk    FF      152.2 ps (151 to 154)       152.9 ps
 ==========  ======  ==========================  ==========================
 
+The metal-only layout keeps the ECO layout's clock tree (sign-off's frozen check, run 21), and its clock
+check gives the same means within 0.1 ps (clk 259.1 ps at SS and 159.3 ps at FF).
+
 Release 1.1 gave 253.9 and 156.3 ps for clk and 273.9 and 158.6 ps for lite_clk in its frozen layout (run 12,
 port-skew check). The port registers of every group lie within 20.0 ps (ECO 22.4 ps) of their clock's mean at
 SS and within 14.4 ps (ECO 15.6 ps) at FF, so the block keeps them at the mean and clocks no group early.

@@ -51,8 +51,28 @@ of the layout's cells that drive its inputs, which pulls the decode back to the 
       build/osuna_pme_metal/0_start_cells.txt, each with its cell, place, orientation and status
 
 The worst setup path of the whole layout in the router's timer (+27.55 ps, u_slots.next_slot_q to
-u_slots.state_q[49]) is the ECO layout's own, which reads +27.42 ps there and +40.2 ps at sign-off. The
-change's worst path is the read-back of bit 9 at +30.1 ps, and the compare into cfg_settle_q has +279.6 ps.
+u_slots.state_q[49]) does not touch the change; the rehearsal's layout of release 1.2 read +27.42 ps there
+(run 18) and +40.2 ps at sign-off. The change's worst path is the read-back of bit 9 at +30.1 ps, and the
+compare into cfg_settle_q has +279.6 ps.
+
+A trial run of the sign-off command on this layout (``--only`` every check but the bench's, which waited
+for the testbench patch) passed all 24 of them, among them equiv and rtl against the patched synthesis and
+RTL, frozen (6 of 6, base layers unchanged), DRC, LVS, slack and clocks:
+
+::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    ERROR goals        7 of 8 items passed
+            error bench_cycles_per_line: this run measured no figure bench_cycles_per_line
+    figures: ... power_mw=92.499 period_ns=0.909 setup_slack_ns=0.040248 hold_slack_ns=0.006921 ...
+
+The one error is the goal that needs the bench's figure, which the trial left out. The goals of the metal
+configuration passed: no cell added, removed, resized or moved, and 124 nets rerouted as sign-off counts
+them, against the bound of 150. The patched testbench then passed alone (``--only lock,design,bench``: 16
+of 16 runs, 4.0 cycles a line).
 
 Before and after
 ----------------
@@ -64,9 +84,10 @@ cells, fill included                409,675                     409,675, none mo
 spares in use                       0 of 1,050                  48 (1 register, 47 gates)
 complete clusters                   50                          42
 worst reach to a complete cluster   22.9 um                     84.5 um (8,148 cells over 25 um)
-nets rerouted                       --                          122 (117 touched, 5 neighbours)
-setup at SS, router's timer         +27.42 ps                   +27.55 ps
-hold at FF, router's timer          +7.41 ps                    +7.40 ps
+nets rerouted (sign-off's count)    --                          124 (the route step: 122, 117 touched)
+setup at SS, sign-off               +40.2 ps                    +40.2 ps
+hold at FF, sign-off                +6.9 ps                     +6.9 ps
+power, workload at TT, sign-off     92.49 mW                    92.50 mW
 ==================================  ==========================  ==========================
 
 Spares used by cell, and left: SDFHx2 1 (99 left), NAND2 10 (90), NAND3 8 (42), AND2 7 (43), NOR3 6 (44),

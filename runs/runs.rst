@@ -214,3 +214,25 @@ clock tree. Area is the placed core area of cells and macros.
      - not run
      - 16,957 (run 17)
      - `19_release_1_2_analyses.rst`
+   * - 20
+     - metal stage of 01349fe and sources of 654f611, on the ECO layout of run 17
+     - the settle floor on 48 spares of the ECO layout: draft timed at SS, then the change as made; a trial
+       sign-off without the bench passed every layout, logic and timing check
+     - draft: -34.1 on the read-back of bit 9; made: +30.1 on the change's paths, +40.2 at sign-off
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 17,143 (no cell changed)
+     - `20_settle_floor_change.rst`
+   * - 21
+     - 654f611
+     - make signoff of release 1.3 from a clean checkout: frozen, ECO and metal-only layouts, SIGNOFF PASS
+       on all three with --record, every own check passing
+     - +31.2, +40.2 and +40.2
+     - 0
+     - +6.7, +6.9 and +6.9 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 16,957, 17,143 and 17,143
+     - `21_release_1_3_signoff.rst`

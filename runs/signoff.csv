@@ -57,11 +57,11 @@ osuna_pme_metal,core_area_um2,29914.2
 osuna_pme_metal,die_area_um2,31458.1
 osuna_pme_metal,excepted_endpoints,8
 osuna_pme_metal,exceptions,6
-osuna_pme_metal,hold_slack_ns,0.006925
+osuna_pme_metal,hold_slack_ns,0.006921
 osuna_pme_metal,max_delays_ns,0.6
 osuna_pme_metal,period_ns,0.909
-osuna_pme_metal,power_mw,92.4903
-osuna_pme_metal,setup_slack_ns,0.040204
-osuna_pme_metal,synth_cells,44594
-osuna_pme_metal,timed_endpoints,61168
-osuna_pme_metal,wire_length_um,573721
+osuna_pme_metal,power_mw,92.4988
+osuna_pme_metal,setup_slack_ns,0.040248
+osuna_pme_metal,synth_cells,44783
+osuna_pme_metal,timed_endpoints,61170
+osuna_pme_metal,wire_length_um,576234
