@@ -953,18 +953,18 @@ never shows a value that it does not use.
 
 The change needs 47 gates and one register for that bit:
 
-==========================  ======  ==================================================================
-Part                        Gates   Function
-==========================  ======  ==================================================================
-offset decode                6      address bits 11 to 2 equal to 0x006
-command in this cycle        4      lite edge, new command toggle, out of reset, and the decode
-write with both low strobes  3      a write, WSTRB[1:0], and the field's write enable
-written value above 8        12     any of WDATA[15:4], or WDATA[3] with any of WDATA[2:0]
-next state                   3      hold or write, cleared by reset
-512 in force                 6      field set, SETTLE[15:9] all zero, out of reset
-settle interval in use       10     bits 8 to 0 cleared and bit 9 set while 512 is in force
-read back                    3      512 in place of 8 at 0x018
-==========================  ======  ==================================================================
+=============================  ======  ===================================================================
+Part                           Gates   Function
+=============================  ======  ===================================================================
+offset decode                  6       address bits 11 to 2 equal to 0x006
+command in this cycle          4       lite edge, new command toggle, out of reset, and the decode
+write with both low strobes    3       a write, WSTRB[1:0], and the field's write enable
+written value above 8          12      any of WDATA[15:4], or WDATA[3] with any of WDATA[2:0]
+next state                     3       hold or write, cleared by reset
+512 in force                   6       field set, SETTLE[15:9] all zero, out of reset
+settle interval in use         10      bits 8 to 0 cleared and bit 9 set while 512 is in force
+read back                      3       512 in place of 8 at 0x018
+=============================  ======  ===================================================================
 
 Against the spares, by cell (metal/settle_floor.txt gives the logic, and the six clusters within 26 um of
 the settle registers u_regs.cfg_settle_q are spare_00, 01, 03, 13, 41 and 42):

@@ -102,7 +102,7 @@ Proof
 ``make equiv-floor`` proved the routed netlist equal to the patched RTL. Without the spare register named
 after u_regs.floor_raised_q in the proof's copy, the checker found no relation between the registers and
 ended undecided (exit 2), on the draft and on the final netlist alike, so the filter gives the spare that
-name (tools/eqcheck_netlist.tcl). ``make floor-bad-inputs`` builds the same change with the register's D
+name (the equivalence filter in tools/). ``make floor-bad-inputs`` builds the same change with the register's D
 ending in an OR instead of a NOR, so that the register holds the complement, and the proof fails:
 
 ::
