@@ -92,10 +92,10 @@ metal-base-layers:
 	  grep '^METAL BASE LAYERS ' $(METAL_BASE_LOG) || { tail -n 20 $(METAL_BASE_LOG); echo "METAL BASE LAYERS FAIL: no verdict in $(METAL_BASE_LOG)"; }; \
 	  [ $$status -eq 0 ] && grep -q '^METAL BASE LAYERS PASS' $(METAL_BASE_LOG)
 
-# a change list that names a spare the layout does not hold, one that moves a cell, and a final database with
-# one fill cell moved by a site
+# a change list that names a spare the layout does not hold, one that moves a cell, a final database with
+# one fill cell moved by a site, and a base DEF with one fill cell moved
 metal-bad-inputs: CASES_DIR := build/metal_cases
-metal-bad-inputs: $(METAL_START) $(METAL_DIR)/2_final.odb $(METAL_START_CELLS)
+metal-bad-inputs: $(METAL_START) $(METAL_DIR)/2_final.odb $(METAL_START_CELLS) $(METAL_BASE_DEF)
 	@mkdir -p $(CASES_DIR)
 	$(call must_fail,metal-check-change METAL_CHANGE=tests/cases/metal_new_cell.txt METAL_CHECK_LOG=$(CASES_DIR)/metal_new_cell_check.log,metal_new_cell,^METAL CHANGE REFUSED: .*no instance spare_99_inverter_0 in the layout. so the change would add a cell)
 	$(call must_fail,metal-check-change METAL_CHANGE=tests/cases/metal_move_cell.txt METAL_CHECK_LOG=$(CASES_DIR)/metal_move_cell_check.log,metal_move_cell,^METAL CHANGE REFUSED: .*move. would change a cell)
@@ -103,6 +103,9 @@ metal-bad-inputs: $(METAL_START) $(METAL_DIR)/2_final.odb $(METAL_START_CELLS)
 	  > $(CASES_DIR)/metal_fill_moved_case.log 2>&1 || { tail -n 20 $(CASES_DIR)/metal_fill_moved_case.log; exit 1; }
 	@grep '^metal_fill_moved: ' $(CASES_DIR)/metal_fill_moved_case.log
 	$(call must_fail,metal-base-layers METAL_BASE_DB=$(CASES_DIR)/metal_fill_moved.odb METAL_BASE_LOG=$(CASES_DIR)/metal_fill_moved_base.log,metal_fill_moved,^METAL BASE LAYERS FAIL: .*1 cell moved)
+	@sed -f tests/cases/metal_base_other.sed $(METAL_BASE_DEF) > $(CASES_DIR)/metal_base_other.def
+	@cmp -s $(METAL_BASE_DEF) $(CASES_DIR)/metal_base_other.def && { echo "metal_base_other: the case changed nothing"; exit 1; } || true
+	$(call must_fail,$(METAL_DIR)/base.sha METAL_BASE_DEF=$(CASES_DIR)/metal_base_other.def,metal_base_other,^METAL BASE FAIL: .* is not release 1.2.s ECO layout)
 
 # A metal-only netlist that keeps the function, such as the rehearsed change's, against the frozen RTL. The
 # settle floor changes the function, and its proof is equiv-floor (eco/settle_floor.mk).

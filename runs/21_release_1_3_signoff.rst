@@ -114,6 +114,8 @@ What was not run
 ----------------
 
 The bad-input targets (``make floor-bad-inputs``, ``make floor-bench-bad-inputs``, ``make
-metal-bad-inputs`` and the others) are not part of ``make signoff``. The two of the settle floor were run on
-the build of run 20 and caught their cases. Mutants drew no mutant in the floor's logic, so the five broken
+metal-bad-inputs`` and the others) are not part of ``make signoff``. The two of the settle floor, and ``make
+metal-bad-inputs`` with its new case (a base DEF with one fill cell moved, which the stage refuses with
+``METAL BASE FAIL: ... is not release 1.2's ECO layout``), were run on the build of run 20 and caught every
+case. Mutants drew no mutant in the floor's logic, so the five broken
 RTL copies of ``make floor-bench-bad-inputs`` stand in for that.
