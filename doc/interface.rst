@@ -225,7 +225,8 @@ The slave takes one transfer at a time. A write is taken when AWVALID and WVALID
 AWREADY and WREADY rise together for one ``lite_clk`` cycle. A read is taken with ARREADY for one
 cycle. If a write and a read are presented in the same cycle, the write goes first. The response comes
 back a few ``lite_clk`` cycles later, and the next transfer is taken after the response handshake.
-Byte strobes are honoured on read-write registers. An address that is not in the table answers
+Byte strobes are honoured on read-write registers, byte by byte, except in SETTLE_MIN, whose 16-bit value
+is taken only whole (`Settle interval`_). An address that is not in the table answers
 DECERR, and reads 0. A write to a read-only register is ignored and answers OKAY. Addresses are byte
 addresses and bits 1:0 are ignored.
 
