@@ -236,3 +236,14 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck; 0 from the router
      - 16,957, 17,143 and 17,143
      - `21_release_1_3_signoff.rst`
+   * - 22
+     - fb95153 (layouts of 654f611, run 21)
+     - release runs of the three configurations, SIGNOFF PASS; a first metal-only run ended for want of memory
+       and was run again
+     - +31.2, +40.2 and +40.2 (sign-off)
+     - 0
+     - +6.7, +6.9 and +6.9 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 16,957, 17,143 and 17,143
+     - `22_release_1_3.rst`
