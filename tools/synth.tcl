@@ -31,6 +31,11 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
 # The xp sizes crowd pin access, as in the kit's flow. DFFHQx4 has no scan twin with a Q pin, and the x1 flip-flops
 # go in the coming kit update, so every register is an LVT DFFHQNx2 or larger. Scan flops come with the scan step.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQNx1_* DFFHQN*_R DFFHQN*_SL DFFL* DFFASR* SDF* DHL* DLL* ICG*}
+# A revision's own bars come from the caller, as patterns in SYNTH_DONT_USE (revision B: the cells that the kit
+# update bans).
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+    set_dont_use $::env(SYNTH_DONT_USE)
+}
 
 # the clock gate for inferred gating, the same cell as the wrapper's
 set clock_gate ICGx2_ASAP7_75t_R
