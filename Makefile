@@ -376,21 +376,33 @@ hold-slack:
 	  grep -q '^HOLD SLACK FAIL' $(HOLD_DIR)/hold_slack.log || echo "HOLD SLACK FAIL: no verdict in $(HOLD_DIR)/hold_slack.log"; \
 	  exit 1
 
-# clock lead of each SRAM over the registers that drive it, and the hold cells on its input cones, at SS and FF
+# clock lead of each SRAM over the registers that drive it, its earliest driver and the hold cells on its input
+# cones, at SS and FF, with a limit on the hold cells on all SRAM inputs where MACRO_HOLD_LIMIT is given
 LEADS_DIR := build/leads
 LEADS_SPEF = $(basename $(HOLD_DB)).spef
+LEADS_CORNERS := SS FF
+MACRO_HOLD_LIMIT :=
+LEADS_VERDICT := $(if $(MACRO_HOLD_LIMIT),MACRO LEADS PASS,ANALYSIS DONE)
 
-.PHONY: macro-leads
+.PHONY: macro-leads macro-leads-bad-input
 
 macro-leads:
 	@mkdir -p $(LEADS_DIR)
-	@for corner in SS FF; do \
-	  LAYOUT_CORNER=$$corner STAGE_DB=$(HOLD_DB) LAYOUT_SPEF=$(LEADS_SPEF) \
-	    $(PNR) scripts/macro_leads.tcl > $(LEADS_DIR)/macro_leads_$$corner.log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ] || ! grep -q '^ANALYSIS DONE' $(LEADS_DIR)/macro_leads_$$corner.log; then \
-	    tail -n 5 $(LEADS_DIR)/macro_leads_$$corner.log; exit 1; fi; \
-	  sed -n '/^Clock arrivals/,/^total/p' $(LEADS_DIR)/macro_leads_$$corner.log; echo; \
+	@for corner in $(LEADS_CORNERS); do \
+	  log=$(LEADS_DIR)/macro_leads_$$corner.log; \
+	  LAYOUT_CORNER=$$corner STAGE_DB=$(HOLD_DB) LAYOUT_SPEF=$(LEADS_SPEF) MACRO_HOLD_LIMIT=$(MACRO_HOLD_LIMIT) \
+	    $(PNR) scripts/macro_leads.tcl > $$log 2>&1; status=$$?; \
+	  if grep -q '^Clock arrivals' $$log; then sed -n '/^Clock arrivals/,$$p' $$log; else tail -n 5 $$log; fi; \
+	  echo; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "$(LEADS_VERDICT)" ]; then \
+	    grep -q '^MACRO LEADS FAIL\|^ANALYSIS FAIL' $$log || echo "MACRO LEADS FAIL: no verdict in $$log"; exit 1; fi; \
 	done
+
+# the frozen layout at FF against a limit of 40 hold cells on SRAM inputs
+macro-leads-bad-input: CASES_DIR := $(LEADS_DIR)/cases
+macro-leads-bad-input:
+	@mkdir -p $(CASES_DIR)
+	$(call must_fail,macro-leads LEADS_CORNERS=FF MACRO_HOLD_LIMIT=40 LEADS_DIR=$(CASES_DIR)/macro_hold_limit_40,macro_hold_limit_40,^MACRO LEADS FAIL: [0-9]+ hold cells on SRAM inputs$(comma) over the limit of 40 \(most on [a-z0-9_.]+: [0-9]+\))
 
 # hold paths of the input port groups taken apart, with the setup room around their first registers
 PORT_HOLD_DIR := build/ports
@@ -437,6 +449,7 @@ dft-bad-inputs: $(DFT_CELLS)
 	$(call must_fail,check-floorplan-def DEF_FILE=$(CASES_DIR)/outline_wide_die.def,outline_wide_die,^FAIL  outline)
 	@$(MAKE) --no-print-directory hold-buffers-bad-input
 	@$(MAKE) --no-print-directory hold-slack-bad-input
+	@$(MAKE) --no-print-directory macro-leads-bad-input
 	@$(MAKE) --no-print-directory spares-bad-inputs
 
 # a hold buffer with its input cut, which no class can take
@@ -463,12 +476,17 @@ SPARE_REFERENCE_AREA := 9133.2
 REACH_LIMIT := 25
 # change list of a metal-only change on SPARE_DB, whose moved pins mark the spares in use
 SPARE_CHANGE :=
+# a unit's registers (an instance glob such as u_regs.*) and the number of complete clusters nearest to them
+# that count as used before the reach is measured
+SPARE_TAKEN_UNIT :=
+SPARE_TAKEN_COUNT :=
 
 .PHONY: spares spares-bad-inputs
 
 spares:
 	@mkdir -p $(SPARE_DIR)
 	@STAGE_DB=$(SPARE_DB) SPARE_REFERENCE_AREA=$(SPARE_REFERENCE_AREA) REACH_LIMIT=$(REACH_LIMIT) SPARE_CHANGE=$(SPARE_CHANGE) \
+	  SPARE_TAKEN_UNIT='$(SPARE_TAKEN_UNIT)' SPARE_TAKEN_COUNT=$(SPARE_TAKEN_COUNT) \
 	  $(PNR) scripts/spares.tcl > $(SPARE_DIR)/spares.log 2>&1; status=$$?; \
 	  if grep -q '^Spare cells in ' $(SPARE_DIR)/spares.log; then sed -n '/^Spare cells in /,$$p' $(SPARE_DIR)/spares.log; \
 	  else tail -n 20 $(SPARE_DIR)/spares.log; fi; \
@@ -477,7 +495,8 @@ spares:
 	  exit 1
 
 # a cluster without its XOR gate, taken from the cluster farthest from the others, and a spare NAND input off
-# its tie net; on the metal layout, a change list with a move that the layout does not have, and a spare in use
+# its tie net; the frozen layout with the 8 clusters nearest the register unit taken, which leaves cells beyond
+# the reach; on the metal layout, a change list with a move that the layout does not have, and a spare in use
 # with one moved input back on its tie net
 SPARE_CASES := spare_cluster_missing_cell spare_input_untied
 SPARE_METAL_DB := $(METAL_DIR)/2_final.odb
@@ -493,6 +512,7 @@ spares-bad-inputs:
 	done
 	$(call must_fail,spares SPARE_DB=$(CASES_DIR)/spare_cluster_missing_cell.odb SPARE_DIR=$(CASES_DIR)/spare_cluster_missing_cell,spare_cluster_missing_cell,^SPARES FAIL: .*incomplete clusters? \(.*spare_[0-9]+: xor2 missing.*\))
 	$(call must_fail,spares SPARE_DB=$(CASES_DIR)/spare_input_untied.odb SPARE_DIR=$(CASES_DIR)/spare_input_untied,spare_input_untied,^SPARES FAIL: .*spare inputs? not tied \(.*spare_[0-9]+_nand2_0/B.*\))
+	$(call must_fail,spares SPARE_TAKEN_UNIT='u_regs.*' SPARE_TAKEN_COUNT=8 SPARE_DIR=$(CASES_DIR)/spare_regs_taken,spare_regs_taken,^SPARES FAIL: .*[0-9]+ cells over the reach of 25 um with 8 clusters taken near u_regs)
 	@sed -f tests/cases/spare_change_extra_move.sed $(SPARE_METAL_CHANGE) > $(CASES_DIR)/spare_change_extra_move.txt
 	$(call must_fail,spares SPARE_DB=$(SPARE_METAL_DB) SPARE_CHANGE=$(CASES_DIR)/spare_change_extra_move.txt REACH_LIMIT= SPARE_DIR=$(CASES_DIR)/spare_change_extra_move,spare_change_extra_move,^SPARES FAIL: .*pin moves? of the change list not in the layout \(.*spare_05_nand3/A is on spare_05_high$(comma) not settle_floor_floor as listed.*\))
 	@STAGE_DB=$(SPARE_METAL_DB) SPARE_CHANGE=$(SPARE_METAL_CHANGE) CASE_DB=$(CASES_DIR)/spare_used_input_tied.odb \
@@ -509,6 +529,32 @@ port-hold-bad-inputs:
 	  > $(CASES_DIR)/port_buffer_cut_case.log 2>&1 || { tail -n 20 $(CASES_DIR)/port_buffer_cut_case.log; exit 1; }
 	$(call must_fail,port-hold PORT_GROUPS=tests/cases/port_group_no_match.tcl PORT_HOLD_DIR=$(CASES_DIR)/port_group_no_match,port_group_no_match,^  group m_axi_rdata: .* matches no input port)
 	$(call must_fail,port-hold HOLD_DB=$(CASES_DIR)/port_buffer_cut.odb HOLD_SPEF=$(basename $(HOLD_DB)).spef PORT_HOLD_DIR=$(CASES_DIR)/port_buffer_cut,port_buffer_cut,^  ft_in\[0\]: no hold path at FF)
+
+# TT power by group from a sign-off output folder, against a budget of lines "group mW" where POWER_BUDGET is
+# given
+POWER_DIR := build/power
+POWER_SIGNOFF_DIR := build/signoff/$(TOP)
+POWER_BUDGET :=
+
+.PHONY: power-groups power-groups-bad-inputs
+
+power-groups:
+	python3 scripts/power_groups.py --macro-cells "$(MACRO_NAMES)" $(if $(POWER_BUDGET),--budget $(POWER_BUDGET)) \
+	  $(POWER_SIGNOFF_DIR)
+
+# a budget whose total is under release 1.3's metal-only layout (92.50 mW), a budget without the spares, and
+# that layout's instance table without the copy engine's rows
+POWER_CASE_DIR := build/signoff/$(TOP)_metal
+
+power-groups-bad-inputs: CASES_DIR := $(POWER_DIR)/cases
+power-groups-bad-inputs:
+	@mkdir -p $(CASES_DIR)/power_rows_lost/power
+	@cp $(POWER_CASE_DIR)/report.json $(CASES_DIR)/power_rows_lost/
+	@sed -f tests/cases/power_rows_lost.sed $(POWER_CASE_DIR)/power/instances.tsv > $(CASES_DIR)/power_rows_lost/power/instances.tsv
+	@! cmp -s $(POWER_CASE_DIR)/power/instances.tsv $(CASES_DIR)/power_rows_lost/power/instances.tsv
+	$(call must_fail,power-groups POWER_SIGNOFF_DIR=$(POWER_CASE_DIR) POWER_BUDGET=tests/cases/power_total_under.txt,power_total_under,^POWER GROUPS FAIL: total 92.50 mW over its budget of 92.39 mW$$)
+	$(call must_fail,power-groups POWER_SIGNOFF_DIR=$(POWER_CASE_DIR) POWER_BUDGET=tests/cases/power_budget_no_spares.txt,power_budget_no_spares,^POWER GROUPS FAIL: .* has no budget for spares$$)
+	$(call must_fail,power-groups POWER_SIGNOFF_DIR=$(CASES_DIR)/power_rows_lost,power_rows_lost,^POWER GROUPS FAIL: instance table [0-9.]+ mW$(comma) not within 0.5%)
 
 # hold cell candidates from the kit's Liberty and LEF, and the cells that the flow's settings bar
 CELLS_DIR := build/cells

@@ -44,6 +44,22 @@ if {[info exists ::env(SPARE_CHANGE)] && $::env(SPARE_CHANGE) ne ""} {
   set change_file $::env(SPARE_CHANGE)
 }
 
+# Clusters taken near a unit, both given or neither
+set taken_unit ""
+set taken_count 0
+set unit_given [expr {[info exists ::env(SPARE_TAKEN_UNIT)] && $::env(SPARE_TAKEN_UNIT) ne ""}]
+set count_given [expr {[info exists ::env(SPARE_TAKEN_COUNT)] && $::env(SPARE_TAKEN_COUNT) ne ""}]
+if {$unit_given != $count_given} {
+  stop "SPARE_TAKEN_UNIT and SPARE_TAKEN_COUNT must be given together"
+}
+if {$unit_given} {
+  set taken_unit $::env(SPARE_TAKEN_UNIT)
+  set taken_count $::env(SPARE_TAKEN_COUNT)
+  if {![string is integer -strict $taken_count] || $taken_count <= 0} {
+    stop "SPARE_TAKEN_COUNT is not a count of clusters: $taken_count"
+  }
+}
+
 # The 25 um reach was set for a layout whose clusters are all complete. After a metal-only change it is
 # still measured and a miss is printed, but it fails the check only when REACH_LIMIT is given.
 set reach_applied [expr {$change_file eq "" || $limit_given}]
@@ -773,11 +789,61 @@ if {$change_file ne ""} {
   puts "Complete clusters left: [llength $complete_centres] of [dict size $clusters]"
 }
 
+# Clusters taken near a unit
+# The unit is placed at the mean centre of its registers. The complete clusters nearest to it count as used,
+# and the reach is measured to the others.
+if {$taken_unit ne ""} {
+  set xs 0.0
+  set ys 0.0
+  set unit_registers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && [string match $taken_unit [$inst getName]]} {
+      lassign [centre $inst] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+      incr unit_registers
+    }
+  }
+  if {$unit_registers == 0} {
+    stop "no register in $database matches $taken_unit"
+  }
+  set unit_x [expr {$xs / $unit_registers}]
+  set unit_y [expr {$ys / $unit_registers}]
+
+  set by_distance {}
+  foreach entry $complete_centres {
+    lassign $entry label x y
+    lappend by_distance [list $label $x $y [expr {abs($x - $unit_x) + abs($y - $unit_y)}]]
+  }
+  set by_distance [lsort -real -index 3 $by_distance]
+  set taken [lrange $by_distance 0 [expr {$taken_count - 1}]]
+  puts ""
+  puts [format "Clusters taken: the %d complete clusters nearest %s, whose %d registers centre on (%.2f, %.2f)" \
+    $taken_count $taken_unit $unit_registers $unit_x $unit_y]
+  puts [format "  %-9s %8s %8s %9s" cluster x y "distance"]
+  foreach entry $taken {
+    puts [format "  %-9s %8.2f %8.2f %9.2f" {*}$entry]
+  }
+  if {[llength $taken] < $taken_count} {
+    reason "only [llength $taken] complete clusters, fewer than the $taken_count taken near $taken_unit"
+  }
+  set complete_centres {}
+  foreach entry [lrange $by_distance $taken_count end] {
+    lappend complete_centres [lrange $entry 0 2]
+  }
+  puts "Complete clusters not taken: [llength $complete_centres]"
+}
+
 # Reach
 # Every standard cell outside the fences counts, taps included. Fill cells, the spares themselves, members of
 # a fence group and cells whose centre lies in a fence region are left out.
 puts ""
-if {$change_file eq ""} {
+if {$taken_unit ne ""} {
+  set limit_text [expr {$reach_applied ? "limit %g um" : "measured against %g um, not applied"}]
+  puts [format "Reach from each cell centre to the centre of the nearest complete cluster not taken (Manhattan, $limit_text)" \
+    $reach_limit]
+} elseif {$change_file eq ""} {
   puts [format "Reach from each cell centre to the centre of the nearest complete cluster (Manhattan, limit %g um)" $reach_limit]
 } else {
   set limit_text [expr {$reach_applied ? "limit %g um" : "measured against %g um, not applied"}]
@@ -791,7 +857,10 @@ foreach region [$block getRegions] {
     lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-if {[llength $complete_centres] == 0} {
+if {[llength $complete_centres] == 0 && $taken_unit ne ""} {
+  puts "  not measured, since every complete cluster is taken"
+  reason "no complete cluster left to measure reach from with $taken_count taken near $taken_unit"
+} elseif {[llength $complete_centres] == 0} {
   puts "  not measured, since no cluster is complete"
   reason "no complete cluster to measure reach from"
 } else {
@@ -865,6 +934,10 @@ if {[llength $complete_centres] == 0} {
       puts [format "    %-40s (%7.2f, %7.2f) %6.2f um from %s" $name $x $y $distance $label]
     }
     set text [format "%d cells over the reach of %g um, worst %.2f um" $over $reach_limit [lindex $worst 3]]
+    if {$taken_unit ne ""} {
+      set text [format "%d cells over the reach of %g um with %d clusters taken near %s, worst %.2f um (%s)" \
+        $over $reach_limit $taken_count $taken_unit [lindex $worst 3] [lindex $worst 0]]
+    }
     if {$reach_applied} {
       reason $text
     } else {
