@@ -402,6 +402,15 @@ bitmap up to five cycles after acceptance and the rows of a round are read only 
 settle interval is used by three waits: the first pass after a page goes live, the round barrier after each
 parity flip, and the settle step of a hold.
 
+The settle step of a hold lasts S cycles and begins in the cycle before the first cycle of the hold, which
+is the last cycle in which a write to the page can be accepted. With the engine idle (no round issuing or
+prepared, and no other final copy waiting), the final copy's first read address is presented exactly
+S + 11 cycles after the first cycle of the hold, and is taken in that cycle if ARREADY is high. Between the
+end of the settle step and that cycle lie 12 cycles for the drain check, the request for the engine, the
+read of the page's bitmap rows and the line scanner. They do not depend on S, the floor or the number of
+lines to copy. The read comes later while the engine is busy or ARREADY is low, and a final copy with no
+line to copy issues no read.
+
 SETTLE_MIN holds one bit, so the floor is either 8 or 512 cycles:
 
 .. list-table::
