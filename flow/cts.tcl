@@ -8,62 +8,7 @@ read_sdc $::env(SDC_FUNC)
 source $flow_dir/settings.tcl
 
 # Port buffers
-# Every switching port gets a buffer of its own, next to its pin, between it and the logic. Ports of
-# the feedthrough strips put theirs into the strip's fence with the registers they serve. The buffers
-# are kept from setup repair, which would otherwise remove those on paths with slack to spare.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk lite_clk}} {
-    continue
-  }
-  set iterms [$net getITerms]
-  set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
-  if {[llength $iterms] == 0 || [llength [lsearch -all -inline -regexp $masters {^TIE}]] > 0} {
-    continue
-  }
-  if {[llength $iterms] == 1 && [string match BUF* [lindex $masters 0]]} {
-    continue
-  }
-  set group NULL
-  foreach iterm $iterms {
-    if {[[$iterm getInst] getGroup] ne "NULL"} {
-      set group [[$iterm getInst] getGroup]
-    }
-  }
-  # The port keeps its net, and the cells move to a new one behind the buffer.
-  set name "[string map {[ _ ] {}} [$bterm getName]]_port"
-  set buffer [odb::dbInst_create $block $port_master ${name}_buffer]
-  set logic_net [odb::dbNet_create $block $name]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $logic_net
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $logic_net
-  } else {
-    [$buffer findITerm A] connect $logic_net
-    [$buffer findITerm Y] connect $net
-  }
-  if {$group ne "NULL"} {
-    $group addInst $buffer
-  }
-  set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-  incr port_buffers
-}
-global_connect
-detailed_placement
-puts "Port buffers: $port_buffers"
+source $flow_dir/port_buffers.tcl
 
 # SRAM clock pins off the clock net
 # The tree builder would balance the ten SRAMs as one group of their own, far from the flops that
@@ -83,18 +28,7 @@ foreach inst [$block getInsts] {
 puts "Clock pins of [dict size $macro_clock_pins] SRAMs set aside"
 
 # Spare register clock pins off the clock net
-# A spare register stands in a cluster of its own, away from other registers, so the tree builder would
-# give most clusters a leaf buffer and lengthen the whole tree. They are tapped from the nearest leaf of
-# the built tree instead.
-set spare_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    set iterm [$inst findITerm CLK]
-    lappend spare_clock_pins $iterm
-    $iterm disconnect
-  }
-}
-puts "Clock pins of [llength $spare_clock_pins] spare registers set aside"
+source $flow_dir/spare_clock_pins.tcl
 
 # Trees
 # Clock wires are priced on M5, where the trunks run. The skew bound keeps the tree builder from
@@ -106,75 +40,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc mean_latency {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && ![string match *INF* $arrival]} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
-}
-
 # lite_clk behind the clk tree
-# The two clocks are edge-aligned at the pins and their domains exchange data, so the small lite_clk
-# tree is held back by buffers at its root until its mean arrival matches that of clk. Otherwise
-# every path from lite_clk into clk misses hold by the difference.
-set core_latency [mean_latency clk]
-set delay_count 0
-while {[mean_latency lite_clk] < $core_latency - 10.0 && $delay_count < 12} {
-  incr delay_count
-  set lite_net [[$block findBTerm lite_clk] getNet]
-  insert_buffer -net [$lite_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
-    -buffer_name lite_clk_delay_$delay_count -net_name lite_clk_delay_$delay_count
-  estimate_parasitics -placement
-}
-puts [format "lite_clk held back by %d buffers: mean arrival %.1f ps against %.1f ps of clk" \
-  $delay_count [mean_latency lite_clk] $core_latency]
+source $flow_dir/lite_clk_delay.tcl
 
-# Nets of the ungated clk tree that the SRAMs may tap, with their driver's late arrival
-proc net_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    }
-  }
-  return [get_property [get_ports [[lindex [$net getBTerms] 0] getName]] arrival_max_rise]
-}
-
-set tap_nets {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend tap_nets [list $net [net_arrival $net]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-  }
-}
-puts "Clock tree of clk: [llength $tap_nets] ungated nets"
-
-proc pin_distance {net x y} {
-  set best {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    if {$found} {
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$best eq {} || $distance < $best} {
-        set best $distance
-      }
-    }
-  }
-  return $best
-}
+# Ungated tree nets and spare register taps
+source $flow_dir/spare_clock_taps.tcl
 
 proc macro_latency {inst} {
   set latest {}
@@ -186,40 +56,6 @@ proc macro_latency {inst} {
   }
   return $latest
 }
-
-# Spare register taps, each on the nearest ungated net that clocks scan flops
-# A net that clocks only clock gates lies higher in the tree, and its clock came up to 77 ps early.
-proc clocks_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set leaf_nets {}
-foreach entry $tap_nets {
-  if {[clocks_registers [lindex $entry 0]]} {
-    lappend leaf_nets [lindex $entry 0]
-  }
-}
-foreach iterm $spare_clock_pins {
-  lassign [[$iterm getInst] getLocation] x y
-  set best {}
-  foreach net $leaf_nets {
-    set distance [pin_distance $net $x $y]
-    if {$distance ne {} && ($best eq {} || $distance < [lindex $best 1])} {
-      set best [list $net $distance]
-    }
-  }
-  if {$best eq {}} {
-    error "cts: no clock leaf for [[$iterm getInst] getName]"
-  }
-  $iterm connect [lindex $best 0]
-}
-puts "Clock pins of [llength $spare_clock_pins] spare registers tapped from [llength $leaf_nets] leaf nets"
-estimate_parasitics -placement
 
 # SRAM clock taps
 # Each SRAM gets a buffer beside its clock pins, fed from the tree net whose arrival puts the pins

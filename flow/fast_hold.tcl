@@ -13,7 +13,7 @@ source $flow_dir/corners.tcl
 read_db $build_dir/5_route.odb
 source $flow_dir/settings.tcl
 
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set rules $extraction_rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 set ::clock_tree_built 1

@@ -11,11 +11,11 @@ source $flow_dir/settings.tcl
 # delays count from moves too. Hold is therefore repaired once more on extracted wires, where it
 # misses the margin only. The SDC is read after extraction, as sign-off reads it.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-repair_hold_extracted $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules 5 7
+repair_hold_extracted $extraction_rules 5 7
 
 # Fill
 # Plain fillers only, since decap cells dropped in after routing can break spacing to the wires. Each
@@ -38,7 +38,7 @@ write_verilog -remove_cells {TAPCELL_* FILLER*} $build_dir/6_final.v
 
 # Timing on extracted wires
 # Extraction drops the router's patches in memory, so it follows the writes above.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
 report_clock_latency

@@ -39,9 +39,10 @@ $(BUILD_DIR)/osuna_pme_placed.png $(BUILD_DIR)/osuna_pme_density.png &: $(BUILD_
 layout-picture: $(BUILD_DIR)/osuna_pme_placed.png $(BUILD_DIR)/osuna_pme_density.png
 
 # Clock tree, routing and finishing, at the slow and fast corners
+CLOCK_COMMON := $(addprefix $(FLOW_DIR)/,port_buffers.tcl spare_clock_pins.tcl lite_clk_delay.tcl spare_clock_taps.tcl)
 ROUTE_COMMON := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings.tcl $(LAYOUT_HOOKS) $(SDC_FUNC)
 
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/scan_registers.tcl \
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(FLOW_DIR)/cts.tcl $(CLOCK_COMMON) $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/scan_registers.tcl \
     $(ROUTE_COMMON)
 	$(call layout_stage,cts)
 

@@ -29,7 +29,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
-repair_hold -setup_margin 5 -hold_margin 8
+if {$route_hold_repair} {
+  repair_hold -setup_margin 5 -hold_margin 8
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_repaired.rpt
@@ -49,11 +51,12 @@ report_tns -min
 report_design_area
 
 # Detailed routing only follows a global route that nearly meets timing: at most 2% of the clock
-# period short of setup at the slow corner, and 5 ps short of hold at the fast one.
+# period short of setup at the slow corner, and short of hold at the fast one by no more than the settings
+# allow (5 ps where hold is repaired here).
 set setup_slack [corner_slack slow max]
 set hold_slack [corner_slack fast min]
 puts "After repair on global routes: setup slack $setup_slack (slow), hold slack $hold_slack (fast)"
-if {$setup_slack < -18.0 || $hold_slack < -5.0} {
+if {$setup_slack < -18.0 || $hold_slack < $route_hold_gate} {
   write_db $build_dir/5_route_global.odb
   error "route: timing on global routes is too far from met to route in detail"
 }

@@ -25,6 +25,19 @@ if {![info exists ::env(LAYOUT_HOOKS)]} {
 }
 source $::env(LAYOUT_HOOKS)
 
+# Hold repair on global routes, which a revision may leave to the stages on extracted wires, and the hold
+# slack at the fast corner that detailed routing needs on global routes
+set route_hold_repair 1
+set route_hold_gate -5.0
+
+# Extraction rules of the stages on routed wires
+set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# A base-layer revision's own settings, last, so that they override the ones above
+if {[info exists ::env(REVISION_SETTINGS)] && $::env(REVISION_SETTINGS) ne ""} {
+  source $::env(REVISION_SETTINGS)
+}
+
 # Threads, fixed by the caller so that runs repeat exactly
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)

@@ -336,6 +336,106 @@ for {set index [expr {[llength $sites] - 1}]} {$index >= 0} {incr index -1} {
 }
 puts "Spares: [llength $sites] clusters"
 
+# Clusters for a change at one unit
+# Where SPARE_TAKEN_COUNT is given, the layout must keep every cell in reach once a change has taken that many
+# clusters nearest the unit SPARE_TAKEN_UNIT, as the settle floor took 8 near the register unit. Those clusters
+# are set aside and the bins that then lose their cover get sites of their own, until the nearest clusters,
+# new ones included, can all be taken.
+proc unit_centre {pattern} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lassign [centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "spares: no register matches $pattern"
+  }
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+proc nearest_sites {sites x y count} {
+  set ranked {}
+  set index 0
+  foreach site $sites {
+    lappend ranked [list $index [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]]
+    incr index
+  }
+  return [lmap entry [lrange [lsort -integer -index 1 $ranked] 0 [expr {$count - 1}]] {lindex $entry 0}]
+}
+
+set taken_count [expr {[info exists ::env(SPARE_TAKEN_COUNT)] ? $::env(SPARE_TAKEN_COUNT) : 0}]
+if {$taken_count > 0} {
+  lassign [unit_centre $::env(SPARE_TAKEN_UNIT)] unit_x unit_y
+  for {set round 1} {1} {incr round} {
+    set taken [nearest_sites $sites $unit_x $unit_y $taken_count]
+    set open $all_bins
+    set index 0
+    foreach site $sites {
+      if {$index ni $taken} {
+        foreach bin [bins_in_reach [lindex $site 0] [lindex $site 1]] {
+          dict unset open $bin
+        }
+      }
+      incr index
+    }
+    puts "Spares: round $round, [dict size $open] bins out of reach with the $taken_count clusters nearest $::env(SPARE_TAKEN_UNIT) taken"
+    if {[dict size $open] == 0} {
+      break
+    }
+    if {$round > 8} {
+      error "spares: no cover with the clusters nearest $::env(SPARE_TAKEN_UNIT) taken after $round rounds"
+    }
+
+    # greedy cover of the open bins, from the legal sites on the bins' grid
+    set open_gains [dict create]
+    dict for {bin count} $open {
+      lassign $bin column line
+      foreach step $steps {
+        lassign $step dc dl
+        dict incr open_gains "[expr {$column + $dc}] [expr {$line + $dl}]" $count
+      }
+    }
+    while {[dict size $open] > 0} {
+      set best {}
+      set best_gain 0
+      dict for {position gain} $open_gains {
+        if {$gain > $best_gain} {
+          set best $position
+          set best_gain $gain
+        }
+      }
+      if {$best eq {}} {
+        error "spares: [dict size $open] bins are out of reach of every site"
+      }
+      lassign [bin_centre $best] x y
+      if {![legal_site $x $y]} {
+        dict unset open_gains $best
+        continue
+      }
+      lappend sites [list $x $y taken]
+      foreach bin [bins_in_reach $x $y] {
+        if {![dict exists $open $bin]} {
+          continue
+        }
+        set count [dict get $open $bin]
+        dict unset open $bin
+        lassign $bin column line
+        foreach step $steps {
+          lassign $step dc dl
+          dict incr open_gains "[expr {$column + $dc}] [expr {$line + $dl}]" [expr {-$count}]
+        }
+      }
+    }
+  }
+  puts "Spares: [llength $sites] clusters, with cover for the $taken_count nearest $::env(SPARE_TAKEN_UNIT) taken"
+}
+
 # Cells
 # A cluster's cells fill five rows around its site, about 2 um wide, in the order of the contents list,
 # and are legalized with the rest. The narrow shape fits the 4 um column between the copy buffer's east
