@@ -60,7 +60,12 @@ set_clock_gating -cells $clock_gate -min_bits 8
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 # build
-synthesize -effort medium -stages $out/stages
+# A revision may ask for more effort or a price on power through SYNTH_OPTIONS.
+set options {-effort medium}
+if {[info exists ::env(SYNTH_OPTIONS)] && $::env(SYNTH_OPTIONS) ne ""} {
+    set options $::env(SYNTH_OPTIONS)
+}
+synthesize {*}$options -stages $out/stages
 
 # netlist and hints
 write_netlist $out/$top.v
