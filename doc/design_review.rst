@@ -237,3 +237,63 @@ patch and width were fixed, for ordinary operation, limits and mode changes, and
        and 0xFFFF, and every byte strobe case, each read back as the floor in use; check floor_raised: SETTLE
        under the floor raised to 512 and one above it kept, with barriers and holds that last the floor.
        Bad inputs regs_floor_fixed, regs_floor_strobes and regs_floor_unused fail them.
+
+Revision B (release 2.0)
+------------------------
+
+The plan of revision B (OSUNA-PME plan, Revision B) was reviewed in the same way before its flow ran, for
+its stops, bounds and budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A stop on the lead over the mean of a macro's drivers passes the descriptor macro of release 1.2:
+       28.3 ps at FF, but its 155 drivers spread over 25 ps, so its earliest driver leads it and its inputs
+       take 56 hold cells, over the bound of 40 on their own.
+     - high
+     - Each tap's lead is set from the earliest driver. The tree stage repairs hold and stops when the
+       SRAM inputs take more than 40 hold cells in all, naming the macro, its lead and its earliest driver.
+     - The tree stage's macro table in its log (run 23, 0 hold cells after the tree); ``make macro-leads``
+       with a limit of 40 on routed wires at FF in ``make signoff`` (b-checks), which fails release 1.2's
+       frozen layout with 384 (``make macro-leads-bad-input``).
+   * - B2
+     - Hold repair pads to 7 ps on extracted wires, and the router and sign-off read the ports up to 0.7
+       ps apart. Release 1.2's fresh frozen build signed off at +6.7 ps, so a bound of +6.9 ps fails a
+       build that the flow calls clean.
+     - medium
+     - The bound is at least +6 ps at FF. A last stage reads the layout as sign-off does and pads by ECO the
+       ends under 7 ps, since the port budgets' reference register differed between the flow and sign-off
+       and three input ports read +4.3 to +5.9 ps there before it (run 23).
+     - Sign-off hold at FF on revision B, a goal of its configuration.
+   * - B3
+     - Release 1.3 holds 1,666 hold cells away from the SRAM inputs. A total of 1,700 with 40 on the SRAMs
+       leaves 1,660 for the rest, below what the design already needs.
+     - medium
+     - The bound is at most 1,750 in all: 1,666 away from the SRAMs, 40 on them, and about 2.5% for the
+       tree's variation.
+     - ``make hold-buffers`` with a limit of 1,750 on revision B in ``make signoff`` (b-checks).
+   * - B4
+     - From 92.50 mW, 350 fewer hold cells save about 0.07 mW, and more spare registers at the control units
+       add about 0.03 mW, giving about 92.46 mW against 92.39 mW. Only a smaller clock tree closes the gap,
+       and the plan put no bound on it; release 1.2's tree drew about 0.17 mW more than release 1.1's for
+       the same sinks.
+     - medium
+     - The tree stage is held to a clock-network power budget (release 1.1's, plus the spare registers'
+       clock pins), and the plan gives a power budget by group that adds up to the bound.
+     - The tree stage's power stop; ``make power-groups`` against revb/power_budget.txt in ``make signoff``
+       (b-checks); sign-off's goals on power_mw and clock_power_mw. Both power targets are missed and
+       listed in signoff/pending (run 23).
+   * - B5
+     - Six layouts timed with the raised capacitance read +32.1 to +40.2 ps at SS, and the router's timer
+       read release 1.3's worst path 12.6 ps below sign-off. A bound of +40 ps fails builds like run 15's
+       ECO layout, and no stage aims at it.
+     - medium
+     - The bound is at least +30 ps, with that reason written in the plan.
+     - Sign-off setup at SS on revision B, a goal of its configuration.

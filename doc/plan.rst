@@ -544,17 +544,9 @@ Release 1.2's tree, for the same sinks as release 1.1's, left u_buffer1, u_buffe
 21.3 ps ahead of their drivers at SS (14.1, 13.4 and 6.5 ps at FF) on routed wires, and their inputs need 328
 hold cells; u_queue.u_ram met its lead but its drivers spread over 25 ps, and takes 56 more (run 19).
 
-A later base-layer revision should build the taps before the tree, so that the tree has to meet them. Each
-macro group (the bitmap pair of each port, the west and east copy buffer pairs, the metadata macro and the
-descriptor macro) would get a tap buffer at its clock pins, with the macro pins kept on that buffer's net as
-now. The tap buffer's input then goes to the tree builder as an ordinary sink with a latency of its own, the
-planned lead plus the tap's own delay, so that the builder delivers the clock to it that much earlier than to
-the registers around it. Where the builder cannot take a latency on a pin, a fixed delay stage of one or two
-buffers behind an earlier leaf does the same. The tree stage should then stop when a macro misses: on routed
-wires at FF each SRAM's lead over the mean of its drivers should be at least 22 ps (the lowest in release
-1.1 was 22.8 ps, with 18 hold cells on all ten macros), and the check should report each macro's earliest
-driver. On the layouts of runs 12 and 17 that bound passes release 1.1 and stops release 1.2 at the three
-macros. Neither form has been tried in this flow, and release 1.3 changes no base layer.
+Revision B builds the taps before the tree, sets each one's lead from the earliest register that drives
+its macros, and stops its tree stage where the SRAM inputs take more than 40 hold cells (Revision B, Clock
+taps). The layouts of releases 1.0 to 1.3 keep their taps as built.
 
 Power grid and IR drop
 ----------------------
@@ -1021,6 +1013,142 @@ register's D takes the RTL register's true next value, and its QN, the only outp
 complement. A change whose register held the complement instead fails the proof (``make
 floor-bad-inputs``). The spare register stays on its scan chain, with SE, SI and its QN chain net as
 before, so every chain keeps its length and the scan shift simulation runs through all 16 chains.
+
+Revision B
+----------
+
+Releases 1.0 to 1.3 share the frozen layout's base layers, which the kit update and the settle floor changed
+by ECO. Revision B is a new base-layer build of release 1.3's function: the settle floor's patched RTL and
+testbench, with the floor register as a real flop. It takes the kit update natively, builds the macros'
+clock taps before the tree, and spreads the spares for a change at the register unit. Its configuration is
+signoff/osuna_pme_b.toml and its layout is built in build/osuna_pme_b by revb/revb.mk. The frozen, ECO and
+metal-only layouts stay in ``make signoff`` and must rebuild byte for byte (``make released-layouts``
+compares their DEFs with runs 17 and 20).
+
+The stages are the frozen layout's scripts, run with the revision's settings (revb/settings.tcl), except
+the clock stage (revb/cts.tcl) and a last hold stage (revb/hold_eco.tcl). Outline, pins, pin order, macro places and power grid come from the same
+scripts, so the expander top sees release 1.3's abstract, and sign-off holds ports, pins, pin order and
+outline against the metal-only layout's DEF.
+
+Kit
+~~~
+
+Synthesis bars the 24 cells that the kit update bans (the smallest D and scan flops in every Vt, full
+adders and majority cells), and so do scan, the tree, repair and the spares. Adders are built from other
+gates, which costs about 100 um2 of synthesized area. Every estimate in the flow uses the raised M1 to M7
+capacitance of the kit update's wire values, and every extraction its raised rules, as the ECO
+configuration's sign-off does. ``make b-banned-cells`` counts banned instances on the netlist of every
+stage, from synthesis to fill.
+
+With no full adder in the netlist, the bar on adders no longer keeps setup repair from swapping the Vt of
+cells that synthesis placed, which cost the frozen layout its setup margin (run 19). Setup repair may swap
+any cell among the Vts that the flow allows. SLVT stays with synthesis, as before, for the specification's
+25% share.
+
+Clock taps
+~~~~~~~~~~
+
+The macros whose clock pins lie within 20 um of each other form a group, and each group gets one BUFx6f
+tap at the middle of its clock pins before the tree is built:
+
+=====================  =====================================  ===========
+Group                  Macros                                 Clock pins
+=====================  =====================================  ===========
+snoop port 0 bitmaps   u_bitmap.u_port0_even, u_port0_odd     4
+snoop port 1 bitmaps   u_bitmap.u_port1_even, u_port1_odd     4
+west copy buffers      u_copy.u_buffer0, u_buffer2            2
+east copy buffers      u_copy.u_buffer1, u_buffer3            2
+metadata               u_copy.u_meta                          1
+descriptor queue       u_queue.u_ram                          1
+=====================  =====================================  ===========
+
+The tree builder takes each tap's input as an ordinary sink with the tap and its wires behind it, and the
+taps are kept from it so that it does not copy them. It therefore builds a branch to each group and
+delivers the clock at the macros' pins at the time of the registers. Each tap is then moved up its own
+branch, to the buffer whose output puts the macros' pins at least 55 ps ahead of the earliest register
+that drives them at SS, and leaf buffers of the branch left without a load are removed. The earliest
+driver, not the mean of the drivers, sets the target, because the drivers' own arrivals spread (the
+descriptor macro led its drivers' mean by 28.3 ps at FF in release 1.2 and still took 56 hold cells). At
+FF the lead shrinks to about half, and the macros' 50 ps input hold then needs few hold cells. Since a
+branch offers only its own buffers, a group may lead by more than 55 ps, which costs the paths into its
+macros that much setup and gives the paths out of them the same.
+
+A latency on the macros' clock pins, which the tree builder can build as skew, was tried first and met the
+leads without hold cells, but the builder delayed the rest of the tree to make room and doubled its
+buffers (run 23).
+
+The tree stage repairs timing at both corners and then stops in two cases:
+
+- more than 40 hold cells on the SRAM inputs in all, naming the macro with the most, its lead at FF and
+  its earliest driver (the macro table of the stage's log gives every macro);
+- clock-network power at TT over the budget of release 1.1's clock network (4.92 mW on the ECO layout)
+  plus the clock pins of the spare registers (124 registers at 0.366 uW each, as release 1.2's 100 were
+  measured in run 19), which is 4.966 mW. The stage judges it on placement estimates with the timer's own
+  activity (revb/clock_power.tcl), scaled by sign-off's figure over the same estimate on release 1.3's
+  metal-only layout (5.134 mW against 5.830 mW).
+
+Leads and hold cells by macro are checked again on routed wires at FF (``make macro-leads`` with a limit
+of 40).
+
+Repair and hold margin
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage repairs hold on placement estimates with a margin of 5 ps, as before. On global routes the
+revision repairs setup only: padding the input ports there in an earlier build left the feedthrough
+inputs about 25 ps over their need on extracted wires, with 1,686 hold cells on the input ports. The hold
+misses go to the stages on extracted wires, which pad the ends that miss a margin of 7 ps at FF with the
+fast corner alone loaded.
+
+The port budgets count from the register nearest the mean clock arrival, which the constraints pick when
+they are read, and a few picoseconds of difference in the wires can change the pick. On revision B the
+stages on extracted wires picked another register than sign-off did, and three input ports that the flow
+read above +7 ps read +4.3 to +5.9 ps at sign-off (run 23). A last stage (revb/hold_eco.tcl) therefore
+reads the final layout as sign-off does (parasitics, constraints, then the parasitics again, at FF
+alone), pads the ends under 7 ps by ECO with the other cells locked, and routes the nets that changed. The
+router and sign-off then read the same ends, and sign-off must read at least +6 ps (review case B2). The
+bound of 1,750 hold cells is release 1.3's 1,666 away from the SRAMs, 40 on them and about 2.5% for the
+tree's variation (B3).
+
+Setup
+~~~~~
+
+Six layouts timed with the raised capacitance read +32.1 to +40.2 ps at SS, and the router's timer read
+release 1.3's worst path 12.6 ps below sign-off, so the bound is at least +30 ps (B5). Setup repair aims at
+a margin of 10 ps at the tree and 5 ps on global routes, as in the frozen flow.
+
+Spares
+~~~~~~
+
+Clusters are those of release 1.2 and are placed by the same two rules. A third rule sizes the density at
+the register unit from release 1.3's use, which took 48 spares from the 8 clusters nearest it: the 8
+clusters nearest the mean place of the register unit's registers are set aside, the cells that then lose
+their reach get clusters of their own, and this repeats until any 8 nearest clusters can be taken with
+every cell still within reach. Clusters added near the unit may stand on the same site, since the nearest
+free site is often the same. ``make spares`` measures the reach on revision B, and again with the 8
+clusters nearest the register unit marked as used; both must be at most 25 um. The spares must stay within
+1% to 2% of release 1.1's cell area.
+
+Power budget
+~~~~~~~~~~~~
+
+The bound is 92.39 mW at TT on the workload, 0.5% above release 1.1's ECO layout (91.93 mW). The budget
+by group starts from release 1.3's metal-only layout (92.50 mW, run 21, by ``make power-groups``):
+
+=================  ===============  ==========  ========================================================
+Group              Release 1.3      Budget      Basis
+                   (mW)             (mW)
+=================  ===============  ==========  ========================================================
+Clock network      5.134            4.966       release 1.1's 4.92 mW plus 124 spare register clock pins
+SRAM               68.818           68.82       the same macros and workload
+Hold cells         0.404 (2,050)    0.345       1,750 cells at release 1.3's 0.197 uW each
+Spares             0.145 (1,050)    0.180       124 registers in place of 100
+Other logic        17.998           18.079      the rest, with 0.08 mW for adders built from gates
+Total              92.499           92.39
+=================  ===============  ==========  ========================================================
+
+The hold cells and the spares move the total by about 0.03 mW, so the budget rests on the clock network,
+which must come in below release 1.2's. revb/power_budget.txt holds these figures for ``make
+power-groups``.
 
 Protocol model
 --------------
