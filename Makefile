@@ -79,13 +79,14 @@ $(NETLIST): $(SYNTH_DIR)/$(TOP).v $(SYNTH_NETLIST_HOOK)
 -include eco/eco.mk
 -include metal/metal.mk
 -include eco/settle_floor.mk
+-include revb/revb.mk
 
 # The ECO's repair steps call procs of the layout hooks.
 $(ECO_DIR)/3_route.odb $(ECO_DIR)/5_final.odb: $(LAYOUT_HOOKS)
 
-# hand-off views of both layouts
+# hand-off views of every layout
 .PHONY: handoff
-handoff: $(VIEW_DIR)/frozen/all $(VIEW_DIR)/eco/all $(VIEW_DIR)/metal/all
+handoff: $(VIEW_DIR)/frozen/all $(VIEW_DIR)/eco/all $(VIEW_DIR)/metal/all $(VIEW_DIR)/b/all
 
 # spare map of a layout's views: folder, database, and the change list of a metal-only change if any
 define spare_map
@@ -99,6 +100,7 @@ endef
 $(eval $(call spare_map,$(VIEW_DIR)/frozen,$(BUILD_DIR)/6_final.odb))
 $(eval $(call spare_map,$(VIEW_DIR)/eco,$(ECO_DIR)/5_final.odb))
 $(eval $(call spare_map,$(VIEW_DIR)/metal,$(METAL_DIR)/2_final.odb,$(METAL_LOGIC_CHANGE)))
+$(eval $(call spare_map,$(VIEW_DIR)/b,$(B_DIR)/7_final.odb))
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -236,15 +238,45 @@ SIGNOFF_FLAGS := --record
 
 signoff: $(NETLIST) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v \
     $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.gds $(ECO_DIR)/5_final.v $(KIT_UPDATE_FILES) \
-    $(FLOOR_SOURCES) $(FLOOR_NETLIST) $(METAL_DIR)/2_final.def $(METAL_DIR)/2_final.gds $(METAL_DIR)/2_final.v
+    $(FLOOR_SOURCES) $(FLOOR_NETLIST) $(METAL_DIR)/2_final.def $(METAL_DIR)/2_final.gds $(METAL_DIR)/2_final.v \
+    $(B_NETLIST) $(B_DIR)/7_final.def $(B_DIR)/7_final.gds $(B_DIR)/7_final.v
 	status=0; \
+	$(MAKE) released-layouts || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) frozen-checks || status=1; \
 	$(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(SIGNOFF_RUN) $(FLOOR_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_metal || status=1; \
 	$(MAKE) metal-checks || status=1; \
+	$(SIGNOFF_RUN) $(B_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_b || status=1; \
+	$(MAKE) b-checks || status=1; \
 	exit $$status
+
+# The released layouts rebuild byte for byte: release 1.2's frozen and ECO DEFs (run 17) and release 1.3's
+# metal-only DEF (run 20), each as FILE=SHA256
+RELEASED_DEFS := \
+  $(BUILD_DIR)/6_final.def=4075696be560f0bd82b697a490b17db72fc7f54d992650a065fac799e83d95a0 \
+  $(ECO_DIR)/5_final.def=9570e5a86f7e99cca4f16f0b4c47adf51a910f12eaece46090dd12a743975b7e \
+  $(METAL_DIR)/2_final.def=4520fa9e374e18fc2617eb1b7639e30ab59d5232a1d1f27f45c47bb68a8299c4
+
+.PHONY: released-layouts released-layouts-bad-input
+released-layouts:
+	@status=0; for entry in $(RELEASED_DEFS); do \
+	  file=$${entry%%=*}; expected=$${entry#*=}; \
+	  if [ ! -r $$file ]; then echo "RELEASED LAYOUT FAIL: $$file cannot be read"; status=1; continue; fi; \
+	  found=$$(sha256sum < $$file | cut -d' ' -f1); \
+	  if [ "$$found" = "$$expected" ]; then echo "same   $$file"; \
+	  else echo "RELEASED LAYOUT FAIL: $$file has sha256 $$found, not $$expected"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "RELEASED LAYOUTS PASS"; fi; exit $$status
+
+# the metal-only DEF with one fill cell a site to the east
+released-layouts-bad-input: CASES_DIR := build/released_cases
+released-layouts-bad-input:
+	@mkdir -p $(CASES_DIR)
+	@sed -f tests/cases/metal_base_other.sed $(METAL_DIR)/2_final.def > $(CASES_DIR)/metal_cell_moved.def
+	@! cmp -s $(METAL_DIR)/2_final.def $(CASES_DIR)/metal_cell_moved.def
+	$(call must_fail,released-layouts RELEASED_DEFS=$(CASES_DIR)/metal_cell_moved.def=4520fa9e374e18fc2617eb1b7639e30ab59d5232a1d1f27f45c47bb68a8299c4,metal_cell_moved,^RELEASED LAYOUT FAIL: .*metal_cell_moved.def has sha256)
 
 # the project's own checks on the frozen layout
 .PHONY: frozen-checks
@@ -272,16 +304,25 @@ ci:
 	  > build/signoff_ci.log 2>&1 & frozen=$$!; \
 	$(SIGNOFF_RUN) $(FLOOR_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP)_metal.ci \
 	  > build/signoff_metal_ci.log 2>&1 & patched=$$!; \
+	$(MAKE) ci-layout > build/ci_layout.log 2>&1 || status=1; \
 	wait $$frozen || status=1; \
 	wait $$patched || status=1; \
-	cat build/signoff_ci.log build/signoff_metal_ci.log; \
+	cat build/signoff_ci.log build/signoff_metal_ci.log build/ci_layout.log; \
 	exit $$status
+
+# the layout part of CI, beside the function checks: the frozen flow and revision B's to placement, each with its
+# equivalence proof and early sign-off
+.PHONY: ci-layout
+ci-layout:
 	$(MAKE) place
 	$(MAKE) check-placed
 	$(MAKE) equiv
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 	$(MAKE) vt-share
+	$(MAKE) b-place
+	$(MAKE) equiv-b-place
+	$(MAKE) b-early
 
 # scan shift, four-state reset and port skew checks
 DFT_DIR := build/dft

@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 report_checks -path_delay min -format end -group_path_count 10
 puts "Before: hold slack [corner_slack fast min] (fast)"
 
-repair_hold_extracted $rules 5 7
+repair_hold_extracted $rules 5 $extracted_hold_margin
 
 report_checks -path_delay min -format end -group_path_count 10
 puts "After: hold slack [corner_slack fast min] (fast)"

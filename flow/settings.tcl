@@ -30,8 +30,9 @@ source $::env(LAYOUT_HOOKS)
 set route_hold_repair 1
 set route_hold_gate -5.0
 
-# Extraction rules of the stages on routed wires
+# Extraction rules of the stages on routed wires, and the hold margin that they pad to at the fast corner
 set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set extracted_hold_margin 7
 
 # A base-layer revision's own settings, last, so that they override the ones above
 if {[info exists ::env(REVISION_SETTINGS)] && $::env(REVISION_SETTINGS) ne ""} {
