@@ -3,11 +3,16 @@ OSUNA-PME integration notes
 
 These notes are for the expander top that places osuna_pme. The block is one flat macro of 216.162 x
 145.530 um with its supply pins on M9 and its signal pins on M4 (west and east edges) and M5 (north and
-south edges). Three databases are handed over: the frozen layout, the ECO layout that takes the kit update,
-and the metal-only layout of release 1.3, which adds the settle floor to the ECO layout by its wires alone.
-They have the same outline, pins, macros and feedthrough stages, and the ECO and metal-only layouts share
-their base masks. The metal-only layout is the one that goes to the expander top. What is seen at the ports
-and registers is specified in OSUNA-PME interface, and the inside is described in OSUNA-PME plan.
+south edges). Four databases are handed over: the frozen layout, the ECO layout that takes the kit update,
+the metal-only layout of release 1.3, which adds the settle floor to the ECO layout by its wires alone, and
+revision B of release 2.0, a new base-layer build of the metal-only layout's function. All four have the
+same outline, pins, pin order, macros and feedthrough stages. Revision B is the one that goes to the
+expander top. What is seen at the ports and registers is specified in OSUNA-PME interface, and the inside
+is described in OSUNA-PME plan.
+
+Revision B changes for the top the masks, the netlist, the parasitics and the timing views, with the
+clock latency in them, and changes no port, pin place, pin order, outline or budget (sign-off holds ports,
+pins, pin order and outline against the metal-only layout). Firmware writes SETTLE_MIN as for release 1.3.
 
 Clocks
 ------
@@ -23,21 +28,26 @@ mean arrival at the registers, as sign-off's clock check measures it on each fin
 1.2, and for the frozen layout the earliest and the latest from the project's port-skew check
 (``make port-skew``). The top's tree should treat the block as a sink with this insertion delay.
 
-==========  ======  ==========================  ==========================
-Clock       Corner  Frozen layout (run 17)      ECO layout (run 17)
-==========  ======  ==========================  ==========================
-clk         SS      251.0 ps (230 to 273)       259.0 ps
-clk         FF      154.3 ps (139 to 170)       159.3 ps
-lite_clk    SS      261.3 ps (259 to 266)       262.8 ps
-lite_clk    FF      152.2 ps (151 to 154)       152.9 ps
-==========  ======  ==========================  ==========================
+==========  ======  ==========================  ==========================  ==========================
+Clock       Corner  Frozen layout (run 17)      ECO layout (run 17)         Revision B (run 24)
+==========  ======  ==========================  ==========================  ==========================
+clk         SS      251.0 ps (230 to 273)       259.0 ps                    268.3 ps
+clk         FF      154.3 ps (139 to 170)       159.3 ps                    164.5 ps
+lite_clk    SS      261.3 ps (259 to 266)       262.8 ps                    274.4 ps
+lite_clk    FF      152.2 ps (151 to 154)       152.9 ps                    158.8 ps
+==========  ======  ==========================  ==========================  ==========================
+
+Revision B's tree is its own, so a top balanced to release 1.3's views must take revision B's new latency
+from its views: clk arrives 9.2 ps later at SS and 5.2 ps later at FF than in the ECO and metal-only
+layouts. Its SRAM clocks lead the registers that drive them (56 to 97 ps at SS), inside the block.
 
 The metal-only layout keeps the ECO layout's clock tree (sign-off's frozen check, run 21), and its clock
 check gives the same means within 0.1 ps (clk 259.1 ps at SS and 159.3 ps at FF).
 
 Release 1.1 gave 253.9 and 156.3 ps for clk and 273.9 and 158.6 ps for lite_clk in its frozen layout (run 12,
 port-skew check). The port registers of every group lie within 20.0 ps (ECO 22.4 ps) of their clock's mean at
-SS and within 14.4 ps (ECO 15.6 ps) at FF, so the block keeps them at the mean and clocks no group early.
+SS and within 14.4 ps (ECO 15.6 ps) at FF, so the block keeps them at the mean and clocks no group early. In
+revision B they lie within 15.1 ps at SS and 15.5 ps at FF (sign-off's port skew 17.3 ps).
 
 Scan shift runs both clocks at 200 MHz.
 
@@ -94,22 +104,27 @@ Ports             Clock            Input and output delay (max)
 An input port whose minimum delay of 0 needs more hold time has one hold cell of its own behind its port
 buffer (two or more on a few ports), so the top can drive the pins straight from its registers. The table
 gives the worst hold slack at the inputs of each group, at the fast corner with 5% OCV and 8 ps of
-uncertainty, from the project's hold report (``make hold-slack``) on the databases of run 17, timed on
-the flow's own extraction.
+uncertainty, from the project's hold report (``make hold-slack``) on the databases of run 17 and on
+revision B (run 24), timed on the flow's own extraction.
 
-==============  ==============  ==============
-Inputs          Frozen layout   ECO layout
-==============  ==============  ==============
-``ft_in``       +11.8 ps        +11.1 ps
-``m_axi_*``     +11.4 ps        +10.6 ps
-``snoop*``      +11.8 ps        +11.6 ps
-``remap_*``     +48.9 ps        +51.0 ps
-``s_axil_*``    +6.6 ps         +6.7 ps
-``scan_*``      +14.7 ps        +15.6 ps
-==============  ==============  ==============
+==============  ==============  ==============  ==============
+Inputs          Frozen layout   ECO layout      Revision B
+==============  ==============  ==============  ==============
+``ft_in``       +11.8 ps        +11.1 ps        +8.0 ps
+``m_axi_*``     +11.4 ps        +10.6 ps        +7.1 ps
+``snoop*``      +11.8 ps        +11.6 ps        +9.2 ps
+``remap_*``     +48.9 ps        +51.0 ps        +75.9 ps
+``s_axil_*``    +6.6 ps         +6.7 ps         +8.2 ps
+``scan_*``      +14.7 ps        +15.6 ps        +12.4 ps
+==============  ==============  ==============  ==============
+
+Revision B pads its input ports on extracted wires only, to 7 ps at FF, and then once more as sign-off reads
+them, so its inputs keep less hold in hand than the earlier layouts and take 1,660 hold cells in all against
+2,050 (plan, Revision B).
 
 Sign-off's own timing, on its own extraction, reads the worst input at +6.7 ps on u_lite.cmd_wdata_q[17]
-(an AXI4-Lite write data bit) in the frozen layout and +6.9 ps in the ECO layout. In release 1.1 the
+(an AXI4-Lite write data bit) in the frozen layout and +6.9 ps in the ECO layout. In revision B its worst
+hold is +6.6 ps, between registers of the slot table, and every input reads more. In release 1.1 the
 worst input was +5.7 ps in the frozen layout and +5.5 ps in the ECO layout (run 12). Flat timing at the
 top has been measured at 4 to 6 ps worse for hold inside a block than the block alone, so the top should
 keep its own hold margin at these pins. Registers behind each port group share one clock arrival within
@@ -134,7 +149,8 @@ layout and 2.19% on VDD and 1.51% on VSS in the ECO layout (run 17), against the
 2.5% a rail. That figure takes the supply as ideal at every M9 strap of the block, so the top must reach
 all of them. The top's own drop at the block's pins adds to the block's, so the expander's IR budget must
 leave the block this share. If that budget is also 2.5% a rail, measured at the bumps, the top's grid
-down to the block's pins has 0.31% (2.2 mV at 0.7 V) left on VDD and 0.99% on VSS.
+down to the block's pins has 0.31% (2.2 mV at 0.7 V) left on VDD and 0.99% on VSS. Revision B draws more
+and drops 2.36% on VDD and 1.51% on VSS (run 24), which leaves the top 0.14% (1.0 mV) on VDD.
 
 Scan
 ----
@@ -144,7 +160,8 @@ hold the ``clk`` registers, the 100 spare registers among them (924 or 925 each)
 ``lite_clk`` registers alone. The chains follow the clock tree, so their order differs from release to
 release, and the tester's patterns must be made from the release's own netlist. Every flop is an SDFHx2,
 whose QN output feeds the next scan input, so a chain of odd length inverts and the others do not (in
-release 1.2, chains 6, 8, 9 and 13 have 924 registers and do not invert). In scan shift every SRAM is
+release 1.2, chains 6, 8, 9 and 13 have 924 registers and do not invert). In revision B, with 124 spare
+registers, chains 0 to 14 hold 926 or 927 registers, and chains 0, 1, 6, 8, 11 and 14 (927) invert. In scan shift every SRAM is
 held off and every clock gate passes the clock. ``test_mode`` is not used inside the block. The resets'
 synchronizer flops are on the chains, so the tester controls both resets through them. A spare register
 captures 0 in every capture cycle, since its D is tied low.
@@ -152,9 +169,12 @@ captures 0 in every capture cycle, since its D is tied low.
 Spare cells and metal-only changes
 ----------------------------------
 
-The three databases hold 50 clusters of spare cells in their base layers (OSUNA-PME plan, Spare cells):
-1,050 cells and 135.6 um2, with every standard cell of the frozen and ECO layouts within 25 um of a complete
-cluster. The metal-only layout uses 48 of them and leaves 42 clusters complete. Each cluster has two spare scan registers, 17 gates and its own TIEHI and TIELO cells. The gates'
+The frozen, ECO and metal-only databases hold 50 clusters of spare cells in their base layers
+(OSUNA-PME plan, Spare cells): 1,050 cells and 135.6 um2, with every standard cell of the frozen and ECO
+layouts within 25 um of a complete cluster. The metal-only layout uses 48 of them and leaves 42 clusters
+complete. Revision B holds 62 clusters, 1,302 cells and 168.1 um2, placed so that every cell stays within
+25 um of a complete cluster also when a change takes the 8 clusters nearest the register unit, as the
+settle floor did (worst reach 22.9 um either way, run 24). Its spare map marks every spare free. Each cluster has two spare scan registers, 17 gates and its own TIEHI and TIELO cells. The gates'
 inputs are tied and their outputs are open. The spare registers are on the scan chains and clocked from
 leaves of the clk tree, with D tied low. ``make spares`` reports the spares of a layout by cell and region,
 their tie nets and the reach, and ``make handoff`` writes the spare map (osuna_pme_spares.txt) of each
@@ -190,7 +210,9 @@ metal/settle_floor.txt, by the registers whose nets it joins and the kinds of sp
 metal`` builds its change list from that description (metal/spare_logic.tcl), taking each spare by query.
 The RTL and testbench changes are patches in eco/ that make applies to copies, ``make equiv-floor`` proves
 the new netlist equal to the patched RTL, and ``make metal-checks`` runs the project's own checks on the
-new layout. The stage refuses any base other than the ECO layout of release 1.2. The change rerouted 122
+new layout. The stage refuses any base other than the ECO layout of release 1.2, so a metal-only change on
+revision B needs the stage given revision B's database and its own check of that base first; that has not
+been written. The change rerouted 122
 nets (run 20), and the configuration bounds them at 150. ``make metal METAL_CHANGE=FILE`` takes another
 list, such as the rehearsed change of release 1.2, which keeps the function (``make equiv-metal``).
 
@@ -205,9 +227,10 @@ clusters are all complete, so with a change list a miss is printed and fails the
 Views
 -----
 
-``make handoff`` writes the views of the three databases, in build/handoff/frozen, build/handoff/eco and
-build/handoff/metal. The metal-only layout's views are timed with the raised extraction, like the ECO
-layout's, and its spare map marks the 48 spares that the settle floor uses.
+``make handoff`` writes the views of the four databases, in build/handoff/frozen, build/handoff/eco,
+build/handoff/metal and build/handoff/b. The views of the metal-only layout and of revision B are timed
+with the raised extraction, like the ECO layout's. The metal-only layout's spare map marks the 48 spares
+that the settle floor uses.
 
 ============================  ==========================================================================
 View                          Contents
@@ -266,3 +289,34 @@ are rebuilt by ``make handoff`` in a checkout of commit 381a1b8 (README, Release
 Release 1.0 handed over the layouts of runs 08 and 10, with 57,455 and 59,360 cells, 6,725 hold buffers
 in each, setup of +47.3 and +38.5 ps, hold of +5.7 ps and 92.0 and 92.7 mW. Its views are rebuilt by
 ``make handoff`` in a checkout of commit 7402b9d (README, Releases).
+
+Revision B database
+-------------------
+
+Revision B is built anew from the settle floor's patched RTL, with the kit update's banned cells barred in
+synthesis and every later step and the raised extraction in every estimate (OSUNA-PME plan, Revision B).
+Its views are extracted with the raised rules.
+
+============================  ==============================  ==============================
+                              Metal-only layout (run 21)      Revision B (run 24)
+============================  ==============================  ==============================
+Base layers                   release 1.2's ECO layout        new
+Banned instances              0                               0, in the netlist of every stage
+Cells without taps and fill   55,793                          56,599
+Cell area                     9,535.1 um2                     9,585.3 um2
+Spare cells                   1,050 in 50 clusters, 48 used   1,302 in 62 clusters, none used
+Hold cells, on SRAM inputs    2,050, 384                      1,660, 2
+Utilization                   57.8%                           58.0%
+Setup, func, SS               +40.2 ps                        +48.3 ps
+Hold, FF                      +6.9 ps                         +6.6 ps
+Static drop, worst rail       2.19%                           2.36%
+Power, workload, TT           92.50 mW                        92.93 mW (at most 92.39, missed)
+Wire length                   576,234 um                      590,581 um
+Sign-off                      SIGNOFF PASS, 30 passed         SIGNOFF OPEN, 28 passed,
+                              (release run, run 22)           power goals open (run 24)
+============================  ==============================  ==============================
+
+Its netlist is proved equal to the patched RTL, and it holds the same 13,865 registers with the same names
+as the metal-only layout's RTL, with the settle floor's register as a real flop (u_regs.floor_raised_q), and
+124 spare registers, so the scan chains and their order are its own.
+

@@ -1123,8 +1123,8 @@ Clusters are those of release 1.2 and are placed by the same two rules. A third 
 the register unit from release 1.3's use, which took 48 spares from the 8 clusters nearest it: the 8
 clusters nearest the mean place of the register unit's registers are set aside, the cells that then lose
 their reach get clusters of their own, and this repeats until any 8 nearest clusters can be taken with
-every cell still within reach. Clusters added near the unit may stand on the same site, since the nearest
-free site is often the same. ``make spares`` measures the reach on revision B, and again with the 8
+every cell still within reach. Clusters added near the unit may be given the same site, since the best
+free site is often the same from round to round, and legalization sets them side by side. ``make spares`` measures the reach on revision B, and again with the 8
 clusters nearest the register unit marked as used; both must be at most 25 um. The spares must stay within
 1% to 2% of release 1.1's cell area.
 

@@ -247,3 +247,27 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck; 0 from the router
      - 16,957, 17,143 and 17,143
      - `22_release_1_3.rst`
+   * - 23
+     - c84e791 to e0f9fcf
+     - revision B's flow: taps by pin latency, then hung up their branches; hold left to extracted wires and a
+       last hold ECO; synthesis and tree options tried for power; the last build judged by sign-off's
+       power and slack checks
+     - +48.3 (sign-off)
+     - 0
+     - +6.6 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 from the router
+     - 17,340 (58%)
+     - `23_revision_b_flow.rst`
+   * - 24
+     - e0f9fcf
+     - make signoff of release 2.0 from a clean checkout: frozen, ECO, metal-only and revision B layouts with
+       --record; the three released layouts byte for byte, SIGNOFF PASS on them and SIGNOFF OPEN on
+       revision B (both power goals missed and listed)
+     - +31.2, +40.2, +40.2 and +48.3
+     - 0
+     - +6.7, +6.9, +6.9 and +6.6 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 16,957, 17,143, 17,143 and 17,340
+     - `24_release_2_0_signoff.rst`

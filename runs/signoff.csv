@@ -21,6 +21,28 @@ osuna_pme,setup_slack_ns,0.031154
 osuna_pme,synth_cells,44594
 osuna_pme,timed_endpoints,61168
 osuna_pme,wire_length_um,571667
+osuna_pme_b,bench_cycles,20392
+osuna_pme_b,bench_cycles_per_line,4
+osuna_pme_b,bench_first_pass_cycles,256
+osuna_pme_b,bench_held_pages_max,4
+osuna_pme_b,bench_hold_cycles_max,1779
+osuna_pme_b,bench_hold_cycles_mean,661
+osuna_pme_b,bench_hot_page_rounds_max,4
+osuna_pme_b,bench_interleaved_beats,3487
+osuna_pme_b,bench_snoop_hold_rate,0.5
+osuna_pme_b,cell_area_um2,9585.34
+osuna_pme_b,core_area_um2,29914.2
+osuna_pme_b,die_area_um2,31458.1
+osuna_pme_b,excepted_endpoints,8
+osuna_pme_b,exceptions,6
+osuna_pme_b,hold_slack_ns,0.006586
+osuna_pme_b,max_delays_ns,0.6
+osuna_pme_b,period_ns,0.909
+osuna_pme_b,power_mw,92.9312
+osuna_pme_b,setup_slack_ns,0.048326
+osuna_pme_b,synth_cells,46192
+osuna_pme_b,timed_endpoints,61220
+osuna_pme_b,wire_length_um,590581
 osuna_pme_eco,bench_cycles,20392
 osuna_pme_eco,bench_cycles_per_line,4
 osuna_pme_eco,bench_first_pass_cycles,256
