@@ -232,14 +232,20 @@ vt-share: $(NETLIST) $(VT_DEF)
 	$(TCLSH) scripts/vt_share.tcl $(VT_DEF)
 
 # sign-off
-# Both layouts, the frozen one and the ECO's, each judged by the sign-off command and then by the
-# project's own checks. Every part runs, and any failure fails the target.
+# The four layouts, frozen, ECO, metal-only and revision B, each judged by the sign-off command and then by
+# the project's own checks. Every part runs, and any failure fails the target.
 SIGNOFF_FLAGS := --record
 
-signoff: $(NETLIST) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v \
+# every file that the four configurations name, for sign-off runs started by hand (such as --release)
+SIGNOFF_INPUTS := $(NETLIST) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v \
     $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.gds $(ECO_DIR)/5_final.v $(KIT_UPDATE_FILES) \
     $(FLOOR_SOURCES) $(FLOOR_NETLIST) $(METAL_DIR)/2_final.def $(METAL_DIR)/2_final.gds $(METAL_DIR)/2_final.v \
     $(B_NETLIST) $(B_DIR)/7_final.def $(B_DIR)/7_final.gds $(B_DIR)/7_final.v
+
+.PHONY: signoff-inputs
+signoff-inputs: $(SIGNOFF_INPUTS)
+
+signoff: $(SIGNOFF_INPUTS)
 	status=0; \
 	$(MAKE) released-layouts || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
