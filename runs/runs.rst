@@ -271,3 +271,15 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck; 0 from the router
      - 16,957, 17,143, 17,143 and 17,340
      - `24_release_2_0_signoff.rst`
+   * - 25
+     - 12bb8f4
+     - release runs of release 2.0 on layouts rebuilt in a clean clone (the three released ones byte for
+       byte): SIGNOFF PASS on the frozen, ECO and metal-only layouts, SIGNOFF FAIL on revision B's two open
+       power goals alone; record 24 of 24 in all four; hand-off views and CI rehearsal
+     - +31.2, +40.2, +40.2 and +48.3
+     - 0
+     - +6.7, +6.9, +6.9 and +6.6 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 16,957, 17,143, 17,143 and 17,340
+     - `25_release_2_0.rst`
