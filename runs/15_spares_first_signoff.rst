@@ -53,15 +53,15 @@ view had put those ends at +7.8 ps or more. Its picture of the port paths is goo
 once most ports are padded, but not good enough to pad them all from scratch, so the trial was dropped
 and every stage pads the ports again.
 
-================================  ========  ========  ========  ========
-Layout (``signoff --only slack``) Setup SS  Hold FF   Hold      Banned
-                                  (ps)      (ps)      cells     cells
-================================  ========  ========  ========  ========
-Run 15, frozen                    +41.6     +7.5      1,443     497
-Ports once, frozen                +42.4     -1.4      1,504     494
-Ports once, ECO                   +38.2     -0.6
-Every stage pads, frozen          +27.6     +7.1      1,744     494
-Every stage pads, ECO             +32.1     +7.2
-================================  ========  ========  ========  ========
+==================================  ========  ========  ========  ========
+Layout (``signoff --only slack``)   Setup SS  Hold FF   Hold      Banned
+                                    (ps)      (ps)      cells     cells
+==================================  ========  ========  ========  ========
+Run 15, frozen                      +41.6     +7.5      1,443     497
+Ports once, frozen                  +42.4     -1.4      1,504     494
+Ports once, ECO                     +38.2     -0.6
+Every stage pads, frozen            +27.6     +7.1      1,744     494
+Every stage pads, ECO               +32.1     +7.2
+==================================  ========  ========  ========  ========
 
 The last two rows are the flow of commit 763ed4a, which run 16 signs off.
