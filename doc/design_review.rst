@@ -297,3 +297,66 @@ its stops, bounds and budget.
      - medium
      - The bound is at least +30 ps, with that reason written in the plan.
      - Sign-off setup at SS on revision B, a goal of its configuration.
+
+Floor steps on revision B (release 2.1)
+---------------------------------------
+
+The plan of the floor steps (OSUNA-PME plan, Floor steps on revision B) was reviewed in the same way
+before its RTL patch was fixed, with cases worked through the new section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A step of 64 built as a new field needs about 80 to 90 spares (4 registers, 9 selects, at least 13
+       AND terms, the compare, the round-up and the read-back), against release 1.3's 48 for which revision
+       B's spares were sized. The 8 clusters nearest the register unit hold 8 AO22 and 8 AND2, so the
+       ninth select and AND come from farther clusters, and the reach of 22.9 um, 2.1 um under its bound,
+       is lost.
+     - high
+     - The plan counts the cells by type against those 8 clusters, with the substitutions used, before the
+       RTL patch. The change keeps revision B's flag and its write logic, reuses its compare tree and
+       read terms, and needs 43 spares (5 AO22, 2 AND2), all from the 8 clusters.
+     - The plan's count (Floor steps on revision B, Cells) against the change list of the draft; ``make
+       spares`` with a limit of 25 um on the layout with the change list in ``make signoff``
+       (b-metal-checks): 22.86 um on the draft.
+   * - F2
+     - The read-back of bits 9 and 3 of 0x018 shares read-select cells with other registers, so cutting
+       them breaks another register's bit, and bits 8 to 6 need new terms in every register's read path.
+       Release 1.3's read-back of bit 9 swung from -34.1 to +30.1 ps on gate order alone, and revision B
+       has 18.3 ps over its setup bound.
+     - medium
+     - The change moves pins of revision B's gates and cuts no cell: bit 9's read term takes 512 in place
+       of the flag, bit 3's stays, and the terms of bits 8 to 6 join at the AO32 before the read-data
+       register. The read-back is in the draft's timing.
+     - Draft timing at SS in the plan (read-back +152.8 ps); sign-off setup at SS on the metal layout, a
+       goal of its configuration.
+   * - F3
+     - Revision B's 92.93 mW comes from a workload whose waits follow the floor in use. A bench that writes
+       the same value gets a shorter floor and shorter holds, so a bound of 0.05 mW measures the workload,
+       not the change.
+     - medium
+     - The power bounds are judged on the same workload with the same floor in use as revision B. The
+       workload writes no floor, so both run at 8; the cost of a 100-cycle commit time is measured apart.
+     - Sign-off power and clock power of the metal layout, goals of its configuration; the run record's
+       power table and the bench's floor_cost measurement.
+   * - F4
+     - Hold at FF is +6.6 ps against +6, and the router and sign-off differ by up to 0.7 ps at the ports.
+       A neighbour reroute of a port net can give +5.9 ps, and no hold cell can be added.
+     - low
+     - The draft is timed at FF as well. No port net is touched, and every net of revision B that the
+       change touches had at least +18.5 ps of hold at FF before it, above +8 ps.
+     - Draft timing at FF (``metal/net_timing.tcl`` on revision B and on the change); sign-off hold at FF
+       on the metal layout, a goal of its configuration.
+   * - F5
+     - A bound of "floor never below the value written" fails at 513, since a write of 600 gives 512.
+     - low
+     - The bound holds for writes of 9 to 512. Above 512 the floor is 512, and SETTLE covers longer commit
+       times.
+     - The bench's floor_steps test: writes of 512, 513 and 65,535 with the floor read back.

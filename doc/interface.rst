@@ -274,8 +274,9 @@ addresses and bits 1:0 are ignored.
      - SETTLE_MIN
      - RW
      - 8
-     - [15:0] floor under the settle interval in cycles, 8 or 512, read as the floor in use. Written only
-       with WSTRB[1:0] both set; see `Settle interval`_. Read-only in the release 1.2 layouts
+     - [15:0] floor under the settle interval in cycles, 8 or a step of 64 up to 512, read as the floor
+       in use. Written only with WSTRB[1:0] both set; see `Settle interval`_. 8 or 512 in release 1.3
+       and revision B, read-only in the release 1.2 layouts
    * - 0x020
      - DESC_TAG
      - RW
@@ -411,7 +412,8 @@ read of the page's bitmap rows and the line scanner. They do not depend on S, th
 lines to copy. The read comes later while the engine is busy or ARREADY is low, and a final copy with no
 line to copy issues no read.
 
-SETTLE_MIN holds one bit, so the floor is either 8 or 512 cycles:
+SETTLE_MIN sets the floor in steps of 64 cycles. A written value of 9 to 512 is rounded up to the next
+multiple of 64, so the floor is at least the value written and less than that value plus 64:
 
 .. list-table::
    :header-rows: 1
@@ -424,16 +426,20 @@ SETTLE_MIN holds one bit, so the floor is either 8 or 512 cycles:
      - 8
      - the base floor, also after a core reset
    * - 9 to 512
-     - 512
-     - rounded up to the step of 512 cycles
+     - the multiple of 64 at or above the value
+     - 64 for 9 to 64, 128 for 65 to 128 (a fabric that commits in 100 cycles), and so on up to 512
    * - 513 to 65,535
      - 512
-     - saturated at the top of the range
+     - saturated at the top of the range, where SETTLE covers longer commit times
 
-A write is never taken as a floor below the value written, except above the range, where it saturates. The
-step is coarse because the field is built from the spare cells of the ECO database. One bit reaches beyond
-511 cycles, past a slow fabric that commits a write about 400 cycles after acceptance. The
-plan gives the cell count (Settle floor).
+The range reaches 512 cycles, past a slow fabric that commits a write about 400 cycles after acceptance
+(a write of 400 gives 448). The step and its cell count are given in the plan (Floor steps on revision B).
+
+Release 1.3 and revision B (release 2.0) hold one bit: a write of 9 or more gives 512, and a write of 0 to 8
+gives 8. Firmware written for them keeps working on release 2.1 unchanged. It writes the fabric's commit
+time as before and gets a floor that is still at least that time, only shorter than 512, and it reads back
+the stepped value (128 after a write of 100, where those releases read 512). Firmware that checks the
+read-back must accept any multiple of 64 from the value written up to 512.
 
 The value is a 16-bit count, so a write changes the floor only with WSTRB[1:0] both set. WDATA[31:16] and
 WSTRB[3:2] are ignored, and a write with WSTRB[1:0] not both set leaves the floor as it was. Every write

@@ -1150,6 +1150,167 @@ The hold cells and the spares move the total by about 0.03 mW, so the budget res
 which must come in below release 1.2's. revb/power_budget.txt holds these figures for ``make
 power-groups``.
 
+Floor steps on revision B
+-------------------------
+
+Release 1.3's floor has one bit, so a fabric that commits every host write within 100 cycles still gets a
+floor of 512, and a typical page then waits about 1,650 cycles more than it needs (run 24). Release 2.1
+gives SETTLE_MIN steps of 64 cycles by a metal-only change on revision B's spares, and revision B's base
+layers stay as release 2.0 handed them over. The RTL change is a second patch (eco/floor_steps_rtl.patch),
+applied after the settle floor's, and the testbench gets one too (eco/floor_steps_tb.patch). The
+configuration is signoff/osuna_pme_b_metal.toml, with its layout in build/osuna_pme_b_metal, and its design
+file (eco/floor_steps.json) names both pairs of patched copies and their synthesis with the banned cells
+barred. The register as software sees it is given in OSUNA-PME interface, Settle interval.
+
+Encoding and step
+~~~~~~~~~~~~~~~~~
+
+Revision B keeps the settle floor's flag (floor_raised_q), set by a write above 8, with its write enable,
+its offset decode and its reset. The change adds a 3-bit step (floor_step_q) beside it, and the floor in use
+is:
+
+* 8 cycles while the flag is clear;
+* 64 times the step while the flag is set, where step 0 stands for 8, so 512 cycles.
+
+A write of 9 to 512 sets the step to the written value rounded up to a multiple of 64, so the floor is at
+least the value written and less than that value plus 64. A write of 513 or more sets step 0, which is 512,
+and SETTLE covers longer commit times. A write of 0 to 8 clears the flag as before, and the step it leaves is
+never read. The step takes the same write enable as the flag, so a write with one byte strobe changes
+neither. It has no reset: a core reset clears the flag, and every reader of the step (the read-back and the
+compare) is gated by the flag.
+
+In the floor in use, bit 9 is the flag with a zero step, bits 8 to 6 are the step while the flag is set,
+and bit 3 is the clear flag. Bit 3 is therefore revision B's term as it stands, and only bits 9 to 6 change
+in the read-back and in the settle interval in use.
+
+Cells
+~~~~~
+
+The change needs 40 gates and 3 registers:
+
+=============================  ======  ===================================================================
+Part                           Cells   Function
+=============================  ======  ===================================================================
+step registers                 3       floor_step_q, spare scan registers of clk
+next step                      3       hold, or take the written step on the flag's write enable
+rounded count                  8       WDATA[8:6] plus a carry from any of WDATA[5:0]
+written under 512              4       WDATA[15:9] all zero, with the flag's write enable
+512 in bit 9                   4       flag set and step 0, for the read-back and cfg_settle_q[9]
+read-back, bits 8 to 6         5       the step while 0x018 is read with the flag set
+compare                        11      SETTLE[8:6] under the step, or step 0, with the flag set
+settle interval, bits 8 to 6   5       the step when SETTLE is under the floor, out of reset
+=============================  ======  ===================================================================
+
+It reuses revision B's gates wherever they already hold the function: the flag's write enable and the
+offset decode of 0x018, SETTLE[15:9] and SETTLE[8:3] all zero in the compare's AND tree, every gate in front
+of cfg_settle_q's D pins, and the read data's AND terms with their enable gates. Against the spares, by cell,
+with the substitutions used (metal/floor_steps.txt gives the logic):
+
+==============  ======  ==============================  ==========================
+Cell            Needed  In the 8 clusters nearest        Taken (draft)
+                        the register unit
+==============  ======  ==============================  ==========================
+SDFHx2          3       16                              3
+NAND2           2       16                              2
+NOR2            7       16                              7
+AND2            2       8                               2
+OR2             3       8                               3
+NAND3           7       8                               7
+NOR3            1       8                               1
+XOR2            2       8                               2
+XNOR2           1       8                               1
+OAI22           5       8                               5
+AO22 (mux)      5       8                               5
+INV             5       24                              5
+==============  ======  ==============================  ==========================
+
+Substitutions: ANDs of complemented inputs are NOR2s (the flag with a zero step, the carries), the step's
+hold-or-write select is one OAI22 of complements, the read-back of bits 8 and 6 joins its term to the
+inverted AND term by an OAI22, and bit 7's to the NAND2 that ends its term by a NAND3. Only the three selects
+into cfg_settle_q, where the true step is needed, use AO22s, after inverters on the step registers' QN.
+
+Revision B set aside the 8 clusters nearest the mean place of the register unit's registers when it sized
+its spares (Revision B, Spares), and the change takes its spares from those 8 alone (``within`` in the
+description). The 8 are spare_00, 01, 03, 53, 58, 59, 60 and 61. Three of them, spare_58, 59 and 60, were
+added in revision B's last sizing round at one site beside the register unit, 10.7 um from it, so they
+count as three clusters but serve one spot. The change takes 6 cells from them (2, 1 and 3), and 37 from
+the other five. With the 8 clusters in use, the reach to the remaining 54 complete clusters is 22.86 um at
+worst (a tap cell at the east edge of the north band, 22.86 um from spare_24), against 25 um; the draft and
+the final layout give the same figure (``make spares``).
+
+Pin moves on revision B
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back terms of bits 9 and 3 share their read-select cells with other registers, so no cell of
+revision B is cut off. The change moves 9 pins of revision B's gates and registers, each found by a path of
+pins from a register (metal/floor_steps.txt):
+
+* the read-back of bit 9, an OA332 term, reads 512 in place of the flag;
+* the read-back of bits 8 to 6 joins the step at the last gate before the read-data register, the AO32
+  that loads it;
+* the compare's OA21, which read the flag, reads the flag with SETTLE[8:6] under the step, so that
+  revision B's AND tree gives SETTLE under the floor in use, and every bit of cfg_settle_q takes it;
+* the gate in front of cfg_settle_q[9] reads 512 with SETTLE under it, in place of the flag;
+* cfg_settle_q[8:6] take their D from AO22s that add the step while SETTLE is under the floor.
+
+Timing of the draft
+~~~~~~~~~~~~~~~~~~~
+
+The draft change list was routed on revision B and timed with the raised extraction before the RTL patch
+was fixed (metal/floor_steps.txt as committed with this section; ``metal/net_timing.tcl`` on revision B and
+on the draft, and the stage's own report):
+
+==========================================  ===================  ===================
+Paths through the change                    Setup at SS (ps)     Hold at FF (ps)
+==========================================  ===================  ===================
+compare and select into cfg_settle_q        +62.7                +68.0
+read-back of 0x018 into rsp_rdata_q[9:6]    +152.8               +49.7
+step registers' next state                  +169.7               +16.6
+whole layout, the router's timer            +36.6 (revision B:   +7.25 (revision B:
+                                            +36.6)               +7.25)
+==========================================  ===================  ===================
+
+The compare is a chain of majorities behind an AND of the lowest bit, then the NOR2 that replaces the
+flag in revision B's AND tree. The slowest path starts at a step register: its inverter, an OR2 and two
+AO22s of the chain, two NOR2s, revision B's OA21, AND5 and AND3, the two gates in front of
+cfg_settle_q[7], and the AO22 that adds the step, 13 stages of which 7 are spares. The spare register's
+clock arrives 53 ps later than cfg_settle_q's, which the path pays as well. Revision B read +390.6 ps
+through that AND tree, so the change takes about 328 ps of it. The
+read-back of bit 8, the slowest term, fell from +230.5 to +152.8 ps. None of revision B's nets that the
+change touches is on a port, and the least hold margin at FF through any of them was +18.5 ps before the
+change (WDATA bit 7's complement), above the +8 ps under which review case F4 keeps a net out.
+
+Proof and sign-off
+~~~~~~~~~~~~~~~~~~
+
+As in release 1.3, the equivalence checker proves the routed netlist equal to the patched RTL, with each
+spare register named as the RTL register it holds, and its D taking the register's true next value.
+Sign-off keeps ports, pins, pin order, outline, clock tree and base layers against revision B's DEF, and
+no cell may be added, removed, resized or moved. The metal stage takes its base and the base's sha256 from
+its configuration in metal/metal.mk, so release 1.3's layout still rebuilds byte for byte from the ECO
+layout, and release 2.1's starts from revision B's routed DEF.
+
+The targets beside every locked limit:
+
+==================================================  ==================================================
+Target                                              Bound
+==================================================  ==================================================
+floor step                                          at most 64 cycles
+setup at SS, raised capacitance                     at least +30 ps
+hold at FF                                          at least +6 ps
+TT workload power, same workload and floor          at most revision B's + 0.05 mW (92.98 mW)
+clock network power, same workload and floor        at most revision B's + 0.01 mW (5.309 mW)
+spare reach after the change                        at most 25 um to a complete cluster
+port skew                                           at most 30 ps
+banned cells                                        none
+equivalence                                         the routed netlist equal to the floor steps' RTL
+==================================================  ==================================================
+
+The workload does not write SETTLE_MIN, so its floor is 8 on revision B and on release 2.1 alike, and the
+power bounds measure the change itself (review case F3). The cost of a 100-cycle commit time with the floor
+written 100 is measured apart by the bench. Revision B's two power misses lie in its base layers, which no
+metal change reaches, and they stay listed on revision B.
+
 Protocol model
 --------------
 

@@ -79,12 +79,47 @@ proc register_inst {name} {
   return [lindex $found 0]
 }
 
+# A pin named by a path from a register: PIN, or PIN/PIN/... where each further pin is an input of the gate
+# that drives the net on the pin before it
+proc path_iterm {number register path} {
+  set steps [split $path /]
+  set iterm [[register_inst $register] findITerm [lindex $steps 0]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    fail "line $number: $register has no connected pin [lindex $steps 0]"
+  }
+  foreach pin [lrange $steps 1 end] {
+    set driver {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {} || [[$driver getMaster] isSequential]} {
+      fail "line $number: $register $path: net [[$iterm getNet] getName] is not driven by a gate"
+    }
+    set iterm [$driver findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+      fail "line $number: $register $path: [$driver getName] ([[$driver getMaster] getName]) has no connected input $pin"
+    }
+  }
+  return $iterm
+}
+
+# A name given twice must find the same net both times.
+proc name_net {number signal net_name} {
+  if {[dict exists $::signals $signal] && [dict get $::signals $signal] ne [list net $net_name]} {
+    fail "line $number: $signal is [dict get $::signals $signal] already, not net $net_name"
+  }
+  dict set ::signals $signal [list net $net_name]
+}
+
 # Description
 set prefix {}
 set signals [dict create]
 set cuts {}
 set spare_registers {}
 set gates {}
+set within {}
 set channel [open $logic_file]
 set number 0
 while {[gets $channel line] >= 0} {
@@ -100,22 +135,23 @@ while {[gets $channel line] >= 0} {
       set prefix [lindex $fields 1]
     }
     from {
-      lassign $fields - signal register pin
-      set iterm [[register_inst $register] findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        fail "line $number: $register has no connected pin $pin"
-      }
-      dict set signals $signal [list net [[$iterm getNet] getName]]
+      lassign $fields - signal register path
+      set iterm [path_iterm $number $register $path]
+      name_net $number $signal [[$iterm getNet] getName]
     }
     cut {
-      lassign $fields - old new register pin
-      set inst [register_inst $register]
-      set iterm [$inst findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        fail "line $number: $register has no connected pin $pin"
+      lassign $fields - old new register path
+      set iterm [path_iterm $number $register $path]
+      name_net $number $old [[$iterm getNet] getName]
+      lappend cuts [list [$iterm getInst] [[$iterm getMTerm] getName] $new]
+    }
+    within {
+      lassign $fields - count clusters nearest pattern
+      if {$clusters ne "clusters" || $nearest ne "nearest" || [llength $fields] != 5
+          || ![string is integer -strict $count] || $count <= 0} {
+        fail "line $number: a within line is 'within COUNT clusters nearest PATTERN'"
       }
-      dict set signals $old [list net [[$iterm getNet] getName]]
-      lappend cuts [list $inst $pin $new]
+      set within [list $count $pattern]
     }
     register {
       lassign $fields - output input near pattern as rtl_name
@@ -199,6 +235,55 @@ foreach inst [$block getInsts] {
   if {$ok} {
     dict lappend free $role [list $inst $cluster {*}[centre $inst]]
   }
+}
+
+# Only the clusters nearest a unit, where the description names them: the unit stands at the mean centre of
+# its registers and a cluster at the mean centre of its cells, as the spare report places them
+if {$within ne {}} {
+  lassign $within count pattern
+  set sum_x 0
+  set sum_y 0
+  set unit_registers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && [string match $pattern [$inst getName]]} {
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr unit_registers
+    }
+  }
+  if {$unit_registers == 0} {
+    fail "no register matches $pattern"
+  }
+  set unit_x [expr {double($sum_x) / $unit_registers}]
+  set unit_y [expr {double($sum_y) / $unit_registers}]
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+      dict lappend members [scan $cluster %d] [centre $inst]
+    }
+  }
+  set by_distance {}
+  dict for {cluster points} $members {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    set x [expr {double($sum_x) / [llength $points]}]
+    set y [expr {double($sum_y) / [llength $points]}]
+    lappend by_distance [list $cluster [expr {abs($x - $unit_x) + abs($y - $unit_y)}]]
+  }
+  set nearest [lmap entry [lrange [lsort -real -index 1 $by_distance] 0 [expr {$count - 1}]] {lindex $entry 0}]
+  dict for {role entries} $free {
+    dict set free $role [lmap entry $entries {
+      expr {[lindex $entry 1] in $nearest ? $entry : [continue]}
+    }]
+  }
+  puts "Spare logic: spares taken only from the $count clusters nearest $pattern:\
+ [join [lmap cluster $nearest {format spare_%02d $cluster}] {, }]"
 }
 
 proc take_spare {roles x y} {
