@@ -73,20 +73,23 @@ $(NETLIST): $(SYNTH_DIR)/$(TOP).v $(SYNTH_NETLIST_HOOK)
 # layout stages, whose rules flow/layout.mk gives
 -include flow/layout.mk
 
-# kit update, whose rules flow/kit_update.mk gives, the ECO on the frozen layout (eco/eco.mk), and metal-only
-# changes on the ECO layout's spares (metal/metal.mk)
+# kit update, whose rules flow/kit_update.mk gives, the ECO on the frozen layout (eco/eco.mk), metal-only
+# changes on the spares (metal/metal.mk), revision B (revb/revb.mk) and the floor steps on its spares
+# (eco/floor_steps.mk)
 -include flow/kit_update.mk
 -include eco/eco.mk
 -include metal/metal.mk
 -include eco/settle_floor.mk
 -include revb/revb.mk
+include eco/floor_steps.mk
+-include eco/floor_steps_bench.mk
 
 # The ECO's repair steps call procs of the layout hooks.
 $(ECO_DIR)/3_route.odb $(ECO_DIR)/5_final.odb: $(LAYOUT_HOOKS)
 
 # hand-off views of every layout
 .PHONY: handoff
-handoff: $(VIEW_DIR)/frozen/all $(VIEW_DIR)/eco/all $(VIEW_DIR)/metal/all $(VIEW_DIR)/b/all
+handoff: $(VIEW_DIR)/frozen/all $(VIEW_DIR)/eco/all $(VIEW_DIR)/metal/all $(VIEW_DIR)/b/all $(VIEW_DIR)/b_metal/all
 
 # spare map of a layout's views: folder, database, and the change list of a metal-only change if any
 define spare_map
@@ -101,6 +104,7 @@ $(eval $(call spare_map,$(VIEW_DIR)/frozen,$(BUILD_DIR)/6_final.odb))
 $(eval $(call spare_map,$(VIEW_DIR)/eco,$(ECO_DIR)/5_final.odb))
 $(eval $(call spare_map,$(VIEW_DIR)/metal,$(METAL_DIR)/2_final.odb,$(METAL_LOGIC_CHANGE)))
 $(eval $(call spare_map,$(VIEW_DIR)/b,$(B_DIR)/7_final.odb))
+$(eval $(call spare_map,$(VIEW_DIR)/b_metal,$(B_METAL_DIR)/2_final.odb,$(B_METAL_CHANGE)))
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -232,15 +236,16 @@ vt-share: $(NETLIST) $(VT_DEF)
 	$(TCLSH) scripts/vt_share.tcl $(VT_DEF)
 
 # sign-off
-# The four layouts, frozen, ECO, metal-only and revision B, each judged by the sign-off command and then by
-# the project's own checks. Every part runs, and any failure fails the target.
+# The five layouts, frozen, ECO, metal-only, revision B and the floor steps on revision B, each judged by the
+# sign-off command and then by the project's own checks. Every part runs, and any failure fails the target.
 SIGNOFF_FLAGS := --record
 
-# every file that the four configurations name, for sign-off runs started by hand (such as --release)
+# every file that the five configurations name, for sign-off runs started by hand (such as --release)
 SIGNOFF_INPUTS := $(NETLIST) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v \
     $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.gds $(ECO_DIR)/5_final.v $(KIT_UPDATE_FILES) \
     $(FLOOR_SOURCES) $(FLOOR_NETLIST) $(METAL_DIR)/2_final.def $(METAL_DIR)/2_final.gds $(METAL_DIR)/2_final.v \
-    $(B_NETLIST) $(B_DIR)/7_final.def $(B_DIR)/7_final.gds $(B_DIR)/7_final.v
+    $(B_NETLIST) $(B_DIR)/7_final.def $(B_DIR)/7_final.gds $(B_DIR)/7_final.v \
+    $(STEPS_SOURCES) $(STEPS_NETLIST) $(B_METAL_DIR)/2_final.def $(B_METAL_DIR)/2_final.gds $(B_METAL_DIR)/2_final.v
 
 .PHONY: signoff-inputs
 signoff-inputs: $(SIGNOFF_INPUTS)
@@ -256,14 +261,17 @@ signoff: $(SIGNOFF_INPUTS)
 	$(MAKE) metal-checks || status=1; \
 	$(SIGNOFF_RUN) $(B_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_b || status=1; \
 	$(MAKE) b-checks || status=1; \
+	$(SIGNOFF_RUN) $(STEPS_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_b_metal || status=1; \
+	$(MAKE) b-metal-checks || status=1; \
 	exit $$status
 
-# The released layouts rebuild byte for byte: release 1.2's frozen and ECO DEFs (run 17) and release 1.3's
-# metal-only DEF (run 20), each as FILE=SHA256
+# The released layouts rebuild byte for byte: release 1.2's frozen and ECO DEFs (run 17), release 1.3's
+# metal-only DEF (run 20) and release 2.0's revision B DEF, the base of release 2.1, each as FILE=SHA256
 RELEASED_DEFS := \
   $(BUILD_DIR)/6_final.def=4075696be560f0bd82b697a490b17db72fc7f54d992650a065fac799e83d95a0 \
   $(ECO_DIR)/5_final.def=9570e5a86f7e99cca4f16f0b4c47adf51a910f12eaece46090dd12a743975b7e \
-  $(METAL_DIR)/2_final.def=4520fa9e374e18fc2617eb1b7639e30ab59d5232a1d1f27f45c47bb68a8299c4
+  $(METAL_DIR)/2_final.def=4520fa9e374e18fc2617eb1b7639e30ab59d5232a1d1f27f45c47bb68a8299c4 \
+  $(B_DIR)/7_final.def=$(B_METAL_BASE_SHA256)
 
 .PHONY: released-layouts released-layouts-bad-input
 released-layouts:
@@ -304,16 +312,19 @@ signoff-early: $(BUILD_DIR)/$(LAST_STAGE).def
 
 # continuous integration
 ci:
-	$(MAKE) floor-sources kit-update
+	$(MAKE) floor-sources steps-sources kit-update
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP).ci \
 	  > build/signoff_ci.log 2>&1 & frozen=$$!; \
 	$(SIGNOFF_RUN) $(FLOOR_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP)_metal.ci \
 	  > build/signoff_metal_ci.log 2>&1 & patched=$$!; \
+	$(SIGNOFF_RUN) $(STEPS_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(TOP)_b_metal.ci \
+	  > build/signoff_b_metal_ci.log 2>&1 & steps=$$!; \
 	$(MAKE) ci-layout > build/ci_layout.log 2>&1 || status=1; \
 	wait $$frozen || status=1; \
 	wait $$patched || status=1; \
-	cat build/signoff_ci.log build/signoff_metal_ci.log build/ci_layout.log; \
+	wait $$steps || status=1; \
+	cat build/signoff_ci.log build/signoff_metal_ci.log build/signoff_b_metal_ci.log build/ci_layout.log; \
 	exit $$status
 
 # the layout part of CI, beside the function checks: the frozen flow and revision B's to placement, each with its

@@ -15,25 +15,29 @@ FLOOR_SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
 .PHONY: floor-sources floor-synth equiv-floor
 
 # patched copies
-# The design file names the copies, so it must list every RTL file and every bench file of design.json below
-# the copies' folder.
+# Copies of rtl/ and tb/ in a folder with patches applied in order: folder, design file, the copies that it
+# names, and the patches. The design file must list every RTL file and every bench file of design.json below the
+# folder.
+define patched_copies
+	@expected="$(sort $(addprefix $(1)/,$(RTL_FILES) $(BENCH_FILES)))"; \
+	  listed="$(sort $(3))"; \
+	  if [ "$$expected" != "$$listed" ]; then \
+	    echo "$(2) does not list the copies of design.json's files:"; \
+	    echo "  missing: $(filter-out $(3),$(addprefix $(1)/,$(RTL_FILES) $(BENCH_FILES)))"; \
+	    echo "  extra: $(filter-out $(addprefix $(1)/,$(RTL_FILES) $(BENCH_FILES)),$(3))"; \
+	    exit 1; \
+	  fi
+	rm -rf $(1)/rtl $(1)/tb
+	cp -r rtl tb $(1)/
+	for patch in $(4); do patch -s -d $(1) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	sha256sum $(3) > $@
+endef
+
 $(FLOOR_DIR)/inputs.sha: $(wildcard rtl/* tb/*) $(FLOOR_RTL_PATCH) $(FLOOR_TB_PATCH) $(FLOOR_DESIGN) FORCE
 	$(call content_stamp,)
 
 $(FLOOR_SOURCES): $(FLOOR_DIR)/inputs.sha
-	@expected="$(sort $(addprefix $(FLOOR_DIR)/,$(RTL_FILES) $(BENCH_FILES)))"; \
-	  listed="$(sort $(FLOOR_RTL_FILES) $(FLOOR_BENCH_FILES))"; \
-	  if [ "$$expected" != "$$listed" ]; then \
-	    echo "$(FLOOR_DESIGN) does not list the copies of design.json's files:"; \
-	    echo "  missing: $(filter-out $(FLOOR_RTL_FILES) $(FLOOR_BENCH_FILES),$(addprefix $(FLOOR_DIR)/,$(RTL_FILES) $(BENCH_FILES)))"; \
-	    echo "  extra: $(filter-out $(addprefix $(FLOOR_DIR)/,$(RTL_FILES) $(BENCH_FILES)),$(FLOOR_RTL_FILES) $(FLOOR_BENCH_FILES))"; \
-	    exit 1; \
-	  fi
-	rm -rf $(FLOOR_DIR)/rtl $(FLOOR_DIR)/tb
-	cp -r rtl tb $(FLOOR_DIR)/
-	patch -s -d $(FLOOR_DIR) -p1 --no-backup-if-mismatch < $(FLOOR_RTL_PATCH)
-	patch -s -d $(FLOOR_DIR) -p1 --no-backup-if-mismatch < $(FLOOR_TB_PATCH)
-	sha256sum $(FLOOR_RTL_FILES) $(FLOOR_BENCH_FILES) > $@
+	$(call patched_copies,$(FLOOR_DIR),$(FLOOR_DESIGN),$(FLOOR_RTL_FILES) $(FLOOR_BENCH_FILES),$(FLOOR_RTL_PATCH) $(FLOOR_TB_PATCH))
 
 floor-sources: $(FLOOR_SOURCES)
 

@@ -21,19 +21,25 @@ b-synth: $(B_NETLIST)
 
 B_SYNTH_OPTIONS := -effort medium
 
-$(B_SYNTH_DIR)/inputs.sha: $(FLOOR_SOURCES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(KIT_UPDATE_DIR)/banned_cells.txt FORCE
-	$(call content_stamp,$(SYNTH_VERSION) $(SYNTH_CMD) $(TOP_PARAMETERS) $(B_SYNTH_OPTIONS))
+# Synthesis of patched sources as revision B's: folder, sources stamp, RTL files and netlist. The stamp takes
+# the folder's SYNTH_DIR too, since SYNTH_CMD names the run record in it.
+define banned_cell_synthesis
+$(1)/inputs.sha $(1)/$(TOP).v: SYNTH_DIR := $(1)
+$(1)/inputs.sha: $(2) $(SDC_FUNC) $(SYNTH_SCRIPT) $(KIT_UPDATE_DIR)/banned_cells.txt FORCE
+	$$(call content_stamp,$$(SYNTH_VERSION) $$(SYNTH_CMD) $$(TOP_PARAMETERS) $$(B_SYNTH_OPTIONS))
 
-$(B_SYNTH_DIR)/$(TOP).v: SYNTH_DIR := $(B_SYNTH_DIR)
-$(B_SYNTH_DIR)/$(TOP).v: $(B_SYNTH_DIR)/inputs.sha
-	rm -rf $(B_SYNTH_DIR)/stages $(B_SYNTH_DIR)/hints $(B_SYNTH_DIR)/run.json
-	TOP=$(TOP) SYNTH_DIR=$(B_SYNTH_DIR) TOP_PARAMETERS="$(TOP_PARAMETERS)" RTL_FILES="$(FLOOR_RTL_FILES)" \
-	  SYNTH_DONT_USE="$$(cat $(KIT_UPDATE_DIR)/banned_cells.txt)" SYNTH_OPTIONS="$(B_SYNTH_OPTIONS)" \
-	  $(SYNTH_CMD) > $(B_SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(B_SYNTH_DIR)/synth.log; exit 1; }
+$(1)/$(TOP).v: $(1)/inputs.sha
+	rm -rf $(1)/stages $(1)/hints $(1)/run.json
+	TOP=$$(TOP) SYNTH_DIR=$(1) TOP_PARAMETERS="$$(TOP_PARAMETERS)" RTL_FILES="$(3)" \
+	  SYNTH_DONT_USE="$$$$(cat $$(KIT_UPDATE_DIR)/banned_cells.txt)" SYNTH_OPTIONS="$$(B_SYNTH_OPTIONS)" \
+	  $$(SYNTH_CMD) > $(1)/synth.log 2>&1 || { tail -n 40 $(1)/synth.log; exit 1; }
 
-$(B_NETLIST): $(B_SYNTH_DIR)/$(TOP).v $(SYNTH_NETLIST_HOOK)
-	$(SYNTH_NETLIST_HOOK_CMD) $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; echo "$@ unchanged"; else mv $@.new $@; fi
+$(4): $(1)/$(TOP).v $(SYNTH_NETLIST_HOOK)
+	$$(SYNTH_NETLIST_HOOK_CMD) $$< > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; echo "$$@ unchanged"; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call banned_cell_synthesis,$(B_SYNTH_DIR),$(FLOOR_SOURCES),$(FLOOR_RTL_FILES),$(B_NETLIST)))
 
 # layout stages
 B_ENV = BUILD_DIR=$(B_DIR) NETLIST=$(B_NETLIST) REVISION_SETTINGS=$(B_SETTINGS) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
