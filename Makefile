@@ -82,7 +82,7 @@ $(NETLIST): $(SYNTH_DIR)/$(TOP).v $(SYNTH_NETLIST_HOOK)
 -include eco/settle_floor.mk
 -include revb/revb.mk
 include eco/floor_steps.mk
--include eco/floor_steps_bench.mk
+include eco/floor_steps_bench.mk
 
 # The ECO's repair steps call procs of the layout hooks.
 $(ECO_DIR)/3_route.odb $(ECO_DIR)/5_final.odb: $(LAYOUT_HOOKS)
@@ -250,18 +250,30 @@ SIGNOFF_INPUTS := $(NETLIST) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $
 .PHONY: signoff-inputs
 signoff-inputs: $(SIGNOFF_INPUTS)
 
+# The sign-off runs go in two lanes side by side, release 1.2 and 1.3's layouts in one and revision B's two in
+# the other, which memory allows (about 16 GB a run); each lane's log is printed when both have ended. The own
+# checks share prerequisites, so they run after the lanes, one after another.
+SIGNOFF_LANES := build/signoff_lane_1.log build/signoff_lane_2.log
+
 signoff: $(SIGNOFF_INPUTS)
 	status=0; \
 	$(MAKE) released-layouts || status=1; \
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
+	( lane=0; \
+	  $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || lane=1; \
+	  $(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || lane=1; \
+	  $(SIGNOFF_RUN) $(FLOOR_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_metal || lane=1; \
+	  exit $$lane ) > $(word 1,$(SIGNOFF_LANES)) 2>&1 & first=$$!; \
+	( lane=0; \
+	  $(SIGNOFF_RUN) $(B_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_b || lane=1; \
+	  $(SIGNOFF_RUN) $(STEPS_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_b_metal || lane=1; \
+	  exit $$lane ) > $(word 2,$(SIGNOFF_LANES)) 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(SIGNOFF_LANES); \
 	$(MAKE) frozen-checks || status=1; \
-	$(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
-	$(SIGNOFF_RUN) $(FLOOR_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_metal || status=1; \
 	$(MAKE) metal-checks || status=1; \
-	$(SIGNOFF_RUN) $(B_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_b || status=1; \
 	$(MAKE) b-checks || status=1; \
-	$(SIGNOFF_RUN) $(STEPS_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_b_metal || status=1; \
 	$(MAKE) b-metal-checks || status=1; \
 	exit $$status
 

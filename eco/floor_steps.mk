@@ -77,3 +77,15 @@ b-metal-bad-inputs: $(B_METAL_BASE_DEF)
 
 # hand-off views of the layout, with the raised extraction (its spare map is in the Makefile with the others)
 $(eval $(call handoff_views,$(VIEW_DIR)/b_metal,$(B_METAL_DIR)/2_final.odb,$(B_METAL_DIR)/2_final.gds,$(B_METAL_DIR)/2_final.v,$(KIT_UPDATE_DIR)/rcx_patterns.rules))
+
+# pictures of the routed layout, the one that goes to the expander top, small for the README and large for
+# doc/images
+B_METAL_PICTURE_DIR := $(B_METAL_DIR)/pictures
+
+$(B_METAL_PICTURE_DIR)/osuna_pme_routed.png: $(B_METAL_DIR)/2_final.def $(FLOW_DIR)/picture_routed.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
+	  $(FLOW_DIR)/picture_routed.tcl > $(@D)/picture_routed.log 2>&1 || { tail -n 20 $(@D)/picture_routed.log; exit 1; }
+
+.PHONY: b-metal-routed-picture
+b-metal-routed-picture: $(B_METAL_PICTURE_DIR)/osuna_pme_routed.png
