@@ -3,16 +3,21 @@ OSUNA-PME integration notes
 
 These notes are for the expander top that places osuna_pme. The block is one flat macro of 216.162 x
 145.530 um with its supply pins on M9 and its signal pins on M4 (west and east edges) and M5 (north and
-south edges). Four databases are handed over: the frozen layout, the ECO layout that takes the kit update,
-the metal-only layout of release 1.3, which adds the settle floor to the ECO layout by its wires alone, and
-revision B of release 2.0, a new base-layer build of the metal-only layout's function. All four have the
-same outline, pins, pin order, macros and feedthrough stages. Revision B is the one that goes to the
-expander top. What is seen at the ports and registers is specified in OSUNA-PME interface, and the inside
-is described in OSUNA-PME plan.
+south edges). Five databases are handed over: the frozen layout, the ECO layout that takes the kit update,
+the metal-only layout of release 1.3, which adds the settle floor to the ECO layout by its wires alone,
+revision B of release 2.0, a new base-layer build of the metal-only layout's function, and the floor steps
+of release 2.1 (osuna_pme_b_metal), which give the settle floor steps of 64 cycles on revision B's spares by
+its wires alone. All five have the same outline, pins, pin order, macros and feedthrough stages. The floor
+steps' layout is the one that goes to the expander top. What is seen at the ports and registers is
+specified in OSUNA-PME interface, and the inside is described in OSUNA-PME plan.
 
-Revision B changes for the top the masks, the netlist, the parasitics and the timing views, with the
-clock latency in them, and changes no port, pin place, pin order, outline or budget (sign-off holds ports,
-pins, pin order and outline against the metal-only layout). Firmware writes SETTLE_MIN as for release 1.3.
+Against revision B, release 2.1 changes only metal masks: the wires of 95 nets on M1 to M7 and their vias.
+Every cell, fill included, keeps its place and size, so the base layers are revision B's as release 2.0
+handed them over (sign-off holds ports, pins, pin order, outline, clock tree and base layers against
+revision B's DEF). The netlist, the parasitics and the timing views change; no port, pin place, pin order,
+outline or budget changes, and the clock latency is revision B's. Firmware that writes SETTLE_MIN as for
+release 1.3 keeps working and gets a shorter floor (below). Revision B changed for the top the masks, the
+netlist, the parasitics and the timing views, with the clock latency in them.
 
 Clocks
 ------
@@ -77,6 +82,15 @@ fabric's longest commit time in ``clk`` cycles raises the floor to 512 cycles wh
 after each core reset, before it enables the engine, whenever the fabric can commit a host write more than
 8 cycles after its acceptance at the snoop port. Nothing else changes for the top: the ports, pins, pin
 order, clocks, timing budgets and views are those of the ECO layout.
+
+In the floor steps' layout of release 2.1, a write of a commit time of 9 to 512 cycles sets the floor to
+the next multiple of 64 at or above it, and a write above 512 sets 512 (OSUNA-PME interface, Settle
+interval). Firmware written for release 1.3 needs no change: it writes the fabric's commit time as before
+and gets a floor that is at least that time, and it reads back the floor in use, which is now the stepped
+value (128 after a write of 100, where release 1.3 and revision B read 512). A fabric that commits every
+host write within 100 cycles then costs about 1,310 cycles less a page and 390 cycles less a hold than with
+release 1.3's floor of 512 (the bench's floor_cost measurement, run 26). The rule to write SETTLE_MIN after
+each core reset, before the engine is enabled, stands.
 
 In the frozen and ECO layouts of release 1.2, SETTLE_MIN is read-only and reads 8. With them the expander
 must guarantee that the fabric commits every host write within 8 ``clk`` cycles, or software must program
@@ -320,3 +334,35 @@ Its netlist is proved equal to the patched RTL, and it holds the same 13,865 reg
 as the metal-only layout's RTL, with the settle floor's register as a real flop (u_regs.floor_raised_q), and
 124 spare registers, so the scan chains and their order are its own.
 
+
+Floor steps database (release 2.1)
+----------------------------------
+
+The floor steps are built on revision B's routed database by wires alone (OSUNA-PME plan, Floor steps on
+revision B): 43 of its spare cells, all in the 8 clusters nearest the register unit, are joined to the
+settle floor's logic, and revision B's flag, write enable, compare and read terms are reused. Its views are
+extracted with the raised rules, as revision B's.
+
+============================  ==============================  ==============================
+                              Revision B (run 24)             Floor steps (run 26)
+============================  ==============================  ==============================
+Base layers                   new                             revision B's, unchanged
+Cells, fill included          408,356                         408,356, none moved or resized
+Spare cells                   1,302 in 62 clusters, none      43 used (3 registers, 40 gates),
+                              used                            54 clusters complete
+Worst reach to a complete     22.9 um, also with the 8        22.86 um
+cluster                       clusters nearest u_regs taken
+Nets rerouted                 --                              95 (at most 120)
+Setup, func, SS               +48.3 ps                        +48.3 ps
+Hold, FF                      +6.6 ps                         +6.6 ps
+Power, workload, TT           92.931 mW                       92.934 mW (at most 92.981)
+Clock network power, TT       5.2987 mW                       5.2993 mW (at most 5.3087)
+Port skew                     17.3 ps                         17.4 ps
+SETTLE_MIN                    8 or 512                        8, or 64 to 512 in steps of 64
+============================  ==============================  ==============================
+
+Its netlist is proved equal to the floor steps' patched RTL, with the three spare registers that hold
+u_regs.floor_step_q named as that register. They stay on their scan chains with SE, SI and QN as before, so
+every chain keeps revision B's length and order. The captured values change where the floor's logic
+changed, so the tester's patterns are made from this netlist. The spare map of the floor steps' views marks the 43 spares in use, and 125 spares are left in the 8 clusters near the register
+unit, none of them in a complete cluster.

@@ -283,3 +283,15 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck; 0 from the router
      - 16,957, 17,143, 17,143 and 17,340
      - `25_release_2_0.rst`
+   * - 26
+     - 152e803 to b335d5b
+     - floor steps on revision B's spares: two drafts (reset net, then reach 26.68 um), the change from the 8
+       clusters nearest the register unit (43 spares, 95 nets rerouted, reach 22.86 um), proof, trial
+       sign-off without the bench, then the bench patch
+     - +62.7 on the change's paths (the router, SS), +48.3 at the trial sign-off
+     - 0
+     - +6.6 (trial sign-off, FF); +16.6 on the change's paths
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 17,340 (no cell changed)
+     - `26_floor_steps_change.rst`
