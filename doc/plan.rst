@@ -1170,7 +1170,7 @@ its offset decode and its reset. The change adds a 3-bit step (floor_step_q) bes
 is:
 
 * 8 cycles while the flag is clear;
-* 64 times the step while the flag is set, where step 0 stands for 8, so 512 cycles.
+* 64 times the step while the flag is set, where step 0 stands for eight steps, so 512 cycles.
 
 A write of 9 to 512 sets the step to the written value rounded up to a multiple of 64, so the floor is at
 least the value written and less than that value plus 64. A write of 513 or more sets step 0, which is 512,
@@ -1226,8 +1226,9 @@ INV             5       24                              5
 
 Substitutions: ANDs of complemented inputs are NOR2s (the flag with a zero step, the carries), the step's
 hold-or-write select is one OAI22 of complements, the read-back of bits 8 and 6 joins its term to the
-inverted AND term by an OAI22, and bit 7's to the NAND2 that ends its term by a NAND3. Only the three selects
-into cfg_settle_q, where the true step is needed, use AO22s, after inverters on the step registers' QN.
+inverted AND term by an OAI22, and bit 7's to the NAND2 that ends its term by a NAND3. AO22s serve only where
+the true step is needed, in two majorities of the compare and the three selects into cfg_settle_q, after
+inverters on the step registers' QN.
 
 Revision B set aside the 8 clusters nearest the mean place of the register unit's registers when it sized
 its spares (Revision B, Spares), and the change takes its spares from those 8 alone (``within`` in the
