@@ -295,3 +295,15 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck; 0 from the router
      - 17,340 (no cell changed)
      - `26_floor_steps_change.rst`
+   * - 27
+     - b335d5b
+     - make signoff of release 2.1 from a clean checkout, five configurations with --record in two lanes: the
+       four released layouts byte for byte, SIGNOFF PASS on the frozen, ECO, metal-only and floor steps'
+       layouts, SIGNOFF OPEN on revision B (its two power goals, listed); CI rehearsal beside it
+     - +31.2, +40.2, +40.2, +48.3 and +48.3
+     - 0
+     - +6.7, +6.9, +6.9, +6.6 and +6.6 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 16,957, 17,143, 17,143, 17,340 and 17,340
+     - `27_release_2_1_signoff.rst`

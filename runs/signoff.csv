@@ -43,6 +43,28 @@ osuna_pme_b,setup_slack_ns,0.048326
 osuna_pme_b,synth_cells,46192
 osuna_pme_b,timed_endpoints,61220
 osuna_pme_b,wire_length_um,590581
+osuna_pme_b_metal,bench_cycles,20392
+osuna_pme_b_metal,bench_cycles_per_line,4
+osuna_pme_b_metal,bench_first_pass_cycles,256
+osuna_pme_b_metal,bench_held_pages_max,4
+osuna_pme_b_metal,bench_hold_cycles_max,1779
+osuna_pme_b_metal,bench_hold_cycles_mean,661
+osuna_pme_b_metal,bench_hot_page_rounds_max,4
+osuna_pme_b_metal,bench_interleaved_beats,3487
+osuna_pme_b_metal,bench_snoop_hold_rate,0.5
+osuna_pme_b_metal,cell_area_um2,9585.34
+osuna_pme_b_metal,core_area_um2,29914.2
+osuna_pme_b_metal,die_area_um2,31458.1
+osuna_pme_b_metal,excepted_endpoints,8
+osuna_pme_b_metal,exceptions,6
+osuna_pme_b_metal,hold_slack_ns,0.006586
+osuna_pme_b_metal,max_delays_ns,0.6
+osuna_pme_b_metal,period_ns,0.909
+osuna_pme_b_metal,power_mw,92.9338
+osuna_pme_b_metal,setup_slack_ns,0.048327
+osuna_pme_b_metal,synth_cells,45903
+osuna_pme_b_metal,timed_endpoints,61226
+osuna_pme_b_metal,wire_length_um,591539
 osuna_pme_eco,bench_cycles,20392
 osuna_pme_eco,bench_cycles_per_line,4
 osuna_pme_eco,bench_first_pass_cycles,256
