@@ -5,7 +5,7 @@ OSUNA-PME copies 4 KB pages between the two memory tiers of the expander while t
 Software queues page descriptors over AXI4-Lite. The engine snoops the two host write-request channels,
 copies the page over its AXI4 master with pre-copy rounds, holds host writes to the page for the last copy,
 sends one remap update and releases the writes. This page gives what is seen at the ports and registers,
-fully enough to build a testbench from. The plan (doc/plan.rst) gives the inside.
+fully enough to build a testbench from. The OSUNA-PME plan gives the inside.
 
 All ports are on ``clk`` except the AXI4-Lite slave and ``irq``, which are on ``lite_clk``. ``lite_clk`` is
 ``clk`` divided by two outside the block, with both rising edges aligned at the pins. A "cycle" below is a
@@ -116,7 +116,8 @@ Hold
 Up to HOLDS pages are held at once (CONFIG[19:16], 4 in this block), each from the start of its final
 copy to its own remap handshake. While any page is held, both ports switch to checked acceptance:
 
-1. ``snoopN_ready`` is low in the first cycle that a request is presented.
+1. ``snoopN_ready`` is low in a cycle in which no request is presented, and in the first cycle that a
+   request is presented.
 2. The request at the pins is compared with every held page in that cycle.
 3. If it is none of them, ``snoopN_ready`` is high in the next cycle and the write is taken. Ready is
    then low again in the cycle after, for the next request.
@@ -129,7 +130,7 @@ that was accepted before the first cycle of its hold is marked as usual and copi
 The hold ends in the cycle after the remap handshake (``remap_valid`` and ``remap_ready`` high on one
 edge). A held write is accepted at the earliest in that cycle, and is then not marked, since the page is no
 longer live. The translation block has the new mapping by then, so the write goes to the destination.
-On an abort the hold ends within eight cycles of the error response, with no remap. Each held page is
+On an abort the hold ends with no remap, within the bound given in `Errors`_. Each held page is
 released on its own, and the others stay held.
 
 Remap port
@@ -188,8 +189,9 @@ Beat 0 carries bytes 0 to 31 of the line and beat 1 bytes 32 to 63. ``WUSER`` of
 
 Order and rate:
 
-- The engine issues at most one read address every four cycles and one write address every four cycles,
-  so a sustained page copy runs at one line every four cycles.
+- The engine presents a new read address at most once every four cycles, and a new write address
+  likewise, so a sustained page copy runs at one line every four cycles. After ARREADY or AWREADY has
+  been held low, two address handshakes on that channel can come two cycles apart.
 - Read responses may return in any order across IDs, and the beats of different IDs may interleave.
   Beats of one ID come in order, as AXI4 requires. ``RREADY`` comes from a flip-flop and may drop while
   the copy buffer's holding registers are full.
@@ -206,17 +208,25 @@ Errors
 ``RRESP`` or ``BRESP`` of SLVERR (2'b10) or DECERR (2'b11) aborts the page whose slot is in the ID.
 EXOKAY counts as OKAY. On the first error of a page:
 
-- its hold, if it is the held page, ends within eight cycles of the response handshake, and no remap is
-  sent for it,
-- no further line of the page is issued,
-- its completion record shows the abort and the response code. The record is written once the slot has
-  nothing in flight and one more settle interval has passed, so COMPLETE may read 0 for a while after the
-  error,
-- the page stops being live, but its slot stays allocated until every read and write of it has returned.
-  Reads that return for an aborted page free their buffer entries without a write. Its later errors are
-  ignored.
+- the page stops being live, and its later errors are ignored,
+- its hold, if the page is held, ends within eight cycles of the response handshake, and no remap is sent
+  for it,
+- a line of the page can still be presented on AR up to three cycles after the response handshake, and
+  not later, because a line already handed to the copy engine is still presented and AXI does not allow
+  a presented AR to be withdrawn,
+- reads that return for the page free their buffer entries without a write.
 
-A new descriptor can then take the slot, and none of the old page's responses reach it.
+First errors of several slots are reported one a cycle, lowest slot first. Each one reported ahead of a
+page's adds a cycle to both bounds above, the last AR and the end of the hold. For example, when a read
+response of slot 2 and a write response of slot 5 both carry SLVERR on one edge, slot 5 can still present
+an AR four cycles later, and its hold ends within nine.
+
+The completion record shows the abort and the response code. It is written once one settle interval has
+passed since the error response and every line of the page has left the engine, that is, every read has
+returned and every returned line has been written or dropped in its turn on the write channel. Behind a
+long write queue this can take over a thousand cycles, and COMPLETE holds no record of the page until
+then. The slot stays allocated until the record enters the completion FIFO, so a new descriptor that
+takes the slot afterwards sees none of the old page's responses.
 
 AXI4-Lite registers
 -------------------
@@ -227,8 +237,8 @@ cycle. If a write and a read are presented in the same cycle, the write goes fir
 back a few ``lite_clk`` cycles later, and the next transfer is taken after the response handshake.
 Byte strobes are honoured on read-write registers, byte by byte, except in SETTLE_MIN, whose 16-bit value
 is taken only whole (`Settle interval`_). An address that is not in the table answers
-DECERR, and reads 0. A write to a read-only register is ignored and answers OKAY. Addresses are byte
-addresses and bits 1:0 are ignored.
+DECERR, and reads 0. A write to a read-only register is ignored and answers OKAY. Bits outside a register's
+fields read 0 and ignore writes. Addresses are byte addresses and bits 1:0 are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +316,7 @@ addresses and bits 1:0 are ignored.
      - DESC_PUSH
      - WO
      - 
-     - any write queues the descriptor held in 0x020 to 0x030
+     - any write queues the descriptor held in 0x020 to 0x030. A read answers OKAY with 0
    * - 0x040
      - QUEUE_STATUS
      - RO
@@ -331,14 +341,16 @@ addresses and bits 1:0 are ignored.
      - IRQ_STATUS
      - RO, W1C
      - 0
-     - [0] completion record pending (reads as COMPLETE[31]), [1] a push was refused (write 1 to clear)
+     - [0] completion record pending (reads as COMPLETE[31]), [1] a push was refused, cleared by a write
+       with WDATA[1] and WSTRB[0] set
    * - 0x054
      - IRQ_ENABLE
      - RW
      - 0
      - [1:0] enables for IRQ_STATUS[1:0]
 
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, registered on ``lite_clk``.
+``irq`` is high while a bit of IRQ_STATUS is set together with the same bit of IRQ_ENABLE. It is
+registered on ``lite_clk``.
 
 Descriptors and slots
 ~~~~~~~~~~~~~~~~~~~~~
@@ -364,8 +376,9 @@ Completion records
 
 Each page ends with one record in a completion FIFO of 8 records: after its remap handshake, or after its
 abort. A read of COMPLETE returns the oldest record and removes it. It reads 0 when the FIFO is empty.
-When the FIFO is full, a finished page keeps its slot until there is room, and other pages go on. A record
-whose read response is lost to an AXI4-Lite reset is lost.
+When the FIFO is full, a finished page keeps its slot until there is room, and other pages go on.
+Records that wait for room enter the FIFO in a free order. A record whose read response is lost to an
+AXI4-Lite reset is lost.
 
 Pre-copy
 --------
@@ -392,8 +405,9 @@ Settle interval
 ~~~~~~~~~~~~~~~
 
 The engine counts its own reads and writes, but it cannot see when the fabric commits a host write. It
-relies on the settle interval instead: a host write accepted at a snoop port in cycle *c* must have
-committed in the fabric by cycle *c* + S, where S is the settle interval in use. If it commits later, the
+relies on the settle interval instead. A host write accepted at a snoop port in cycle *c* must have
+committed in the fabric by cycle *c* + S, where S is the settle interval in use. That is, a read whose
+address handshake is in cycle *c* + S or later must return the write. If it commits later, the
 final copy or a later round can read the old line, and the write is lost without an error. The fabric's
 longest commit time is therefore a figure of the expander's integration, which software gives the block.
 
@@ -443,7 +457,7 @@ read-back must accept any multiple of 64 from the value written up to 512.
 
 The value is a 16-bit count, so a write changes the floor only with WSTRB[1:0] both set. WDATA[31:16] and
 WSTRB[3:2] are ignored, and a write with WSTRB[1:0] not both set leaves the floor as it was. Every write
-answers OKAY, and bits 31:16 read 0. A lite reset alone keeps the floor.
+answers OKAY. A lite reset alone keeps the floor.
 
 A wait takes its length when it begins and keeps it, so a write to SETTLE or SETTLE_MIN does not change a
 first pass, a round barrier or a hold that is already waiting. A wait that begins more than four core cycles
@@ -472,8 +486,12 @@ Core reset alone (``rst_n`` low):
 - The AXI4 master drives every VALID and READY low. ``rst_n`` is also the AXI4 link's reset, so the fabric
   port must reset with it and drop every outstanding transaction. No response of a transaction from before
   the reset may arrive after it.
-- The AXI4-Lite slave holds AWREADY, WREADY and ARREADY low. A transfer that it had already accepted is
-  answered with SLVERR (reads return 0).
+- The AXI4-Lite slave holds AWREADY, WREADY and ARREADY low from the sixth cycle after ``rst_n`` falls,
+  and a transfer that it had already accepted is answered with SLVERR (reads return 0). A transfer whose
+  READY rose before the slave saw the reset (up to the third ``clk`` edge after the fall) is still taken at
+  the next ``lite_clk`` edge, also where that edge comes after the release of a three-edge pulse. It is
+  answered with its own response or with SLVERR, and the reset undoes its effect. This is the one case in
+  which a port takes a transfer while the logic behind it is in reset.
 
 AXI4-Lite reset alone (``lite_rst_n`` low):
 
@@ -484,10 +502,11 @@ AXI4-Lite reset alone (``lite_rst_n`` low):
 - ``irq`` is low.
 - The engine, the queue and the core registers keep running.
 
-In the first cycle after a reset ends, every port may present a transfer. The port takes it once its
-ready rises, which is within three cycles of its clock. The AXI4-Lite slave also waits until the core has
-seen a lite edge out of its own reset, so when both resets end together it takes the transfer within four
-lite cycles.
+In the first cycle after a reset ends, every port may present a transfer. A port's ready rises at the
+third rising edge of its clock after the pin is released, so a transfer presented in the first cycle after
+the release is taken at the fourth edge. The AXI4-Lite slave also waits until the core has seen a lite edge
+out of its own reset, so when both resets end together it takes the transfer at the fifth ``lite_clk``
+edge.
 
 Feedthrough
 -----------

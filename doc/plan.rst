@@ -86,11 +86,15 @@ Abort
 ~~~~~
 
 An SLVERR or DECERR response aborts the page whose slot is in its ID. The page stops being live, its hold
-ends within eight cycles of the response (the error takes three cycles to leave the copy engine), no
-remap is sent, no further line of it is issued, and its completion record carries
-the response code. The slot stays allocated until its counters reach zero (design review R6). Reads of the
-aborted slot that still return free their buffer entries without a write, lines not yet written are dropped,
-and later errors of the slot are ignored. Only then can a new page take the slot, so none of the old page's
+ends, no remap is sent, and its completion record carries the response code. The error takes three cycles
+to leave the copy engine. A line already handed to the copy engine is still presented on AR, and AXI
+does not allow a presented AR to be withdrawn. The bounds on that last AR and on the end of the
+hold, their order when several slots fail together, and the time of the record are given in OSUNA-PME
+interface, Errors. The slot stays allocated until its counters reach zero (design review R6) and one
+settle interval has passed since the error, because a line issued in the cycles just before the error
+reaches the counters two cycles later. Reads of the aborted slot that still return free their buffer
+entries without a write, lines not yet written are dropped in their turn on the write channel, and later
+errors of the slot are ignored. Only then can a new page take the slot, so none of the old page's
 responses can reach it.
 
 Descriptor order
@@ -113,12 +117,13 @@ Settle interval and the fabric
 
 The engine drains its own reads and writes by counter, but it has no view of when the fabric commits a host
 write. Every use of SETTLE assumes that a host write accepted at a snoop port has committed SETTLE cycles
-later. The requirements give only a lower bound for the commit (after the mark, five cycles), so the upper
-bound must come from the fabric's specification at integration. The block takes it as a floor under the
-settle interval and never lets the interval act shorter, whatever software writes. In the frozen RTL the
-floor is the parameter SETTLE_MIN (8 cycles). Release 1.3 makes it a register field that firmware sets, on
-the spares of the ECO database (`Settle floor`_). A fabric that has no such bound would need commit
-indications at the snoop ports, which this block does not have.
+later, in the sense given in OSUNA-PME interface, Settle interval. The requirements give only a lower bound
+for the commit (after the mark, five cycles), so the upper bound must come from the fabric's specification
+at integration. The block takes it as a floor under the settle interval and never lets the interval act
+shorter, whatever software writes. In the frozen RTL the floor is the parameter SETTLE_MIN (8 cycles).
+Release 1.3 makes it a register field that firmware sets, on the spares of the ECO database
+(`Settle floor`_). A fabric that has no such bound would need commit indications at the snoop ports, which
+this block does not have.
 
 Units
 -----
@@ -306,10 +311,10 @@ would get one line every 64 x 4 = 256 cycles, a first pass would take 64 x 256 =
 written once every 256 cycles would never converge, and a final copy would hold writes for about 15 us.
 
 Ready must come from a flop and a held write can only be refused before it is accepted, so during a hold
-both ports use checked acceptance. Ready is low in the cycle a request is first presented, the request
-(stable while not accepted) is compared at the pins with every held tag, and ready rises in the next cycle
-unless it hits. Writes to other pages then pass at one every two cycles on each port, and outside holds at
-one a cycle.
+both ports use checked acceptance. Ready is low in any cycle without a request and in the cycle a request
+is first presented, the request (stable while not accepted) is compared at the pins with every held tag,
+and ready rises in the next cycle unless it hits. Writes to other pages then pass at one every two cycles
+on each port, and outside holds at one a cycle.
 
 Up to HOLDS pages are held at once. With one hold at a time, pages would finish at most one per hold. A page
 with r lines re-copied or finally copied keeps the engine busy for 4 x (64 + r) cycles, so the sustained
@@ -359,7 +364,7 @@ can act at the next one, so no command is ever pending across a lite edge. The c
 only the answer to the last toggle. While the lite side is in reset it copies the core's toggle into its own
 at every edge, so after the release the two toggles match, no command is pending and the response flops
 are not read until the next command has overwritten them. The first transfer after the release is taken
-within three lite cycles, as on every port.
+as on every port (OSUNA-PME interface, Resets).
 
 Every lite_clk port is driven and captured by lite_clk flops only, irq included (design review R9). An irq
 launched by a core flop at 0.909 ns would have to meet the 910 ps output delay before the lite edge at
@@ -372,8 +377,8 @@ Reset       Resets                     Effect when asserted alone
 rst_n       the core and the AXI4      All migrations and the hold are abandoned, and the queue, slots and
             link                       completion FIFO are emptied. Snoop ready and remap_valid are low, and an
                                        offered remap is withdrawn. The AXI4 master drives every VALID and READY
-                                       low. The lite slave holds its ready signals low and answers a transfer
-                                       that it had already accepted with SLVERR.
+                                       low. The lite slave stops taking transfers, as given in OSUNA-PME
+                                       interface, Resets.
 lite_rst_n  the lite slave and the     The AXI4-Lite transfer in progress ends without a response and irq is
             AXI4-Lite link             low. The engine keeps running.
 ==========  =========================  =========================================================================
@@ -384,7 +389,8 @@ can be a scan flop (no ASAP7 scan flop has an asynchronous reset). rst_n is also
 and lite_rst_n that of the AXI4-Lite link, as AXI has one reset for each interface (design review R5).
 Otherwise a core reset in mid-burst would leave a write half sent and responses for IDs that are then
 reused, so stale data would land in a new page and a slot counter would wrap. No port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset, except an AXI4-Lite transfer whose ready rose in the first cycles
+of a core reset, before the slave had seen it (OSUNA-PME interface, Resets).
 
 =====  =======  =========  =====================================================================================
 Mode   scan_en  test_mode  Behaviour
