@@ -70,27 +70,6 @@ $(NETLIST): $(SYNTH_DIR)/$(TOP).v $(SYNTH_NETLIST_HOOK)
 	$(SYNTH_NETLIST_HOOK_CMD) $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; echo "$@ unchanged"; else mv $@.new $@; fi
 
-# layout stages, whose rules flow/layout.mk gives
--include flow/layout.mk
-
-# kit update, whose rules flow/kit_update.mk gives, the ECO on the frozen layout (eco/eco.mk), metal-only
-# changes on the spares (metal/metal.mk), revision B (revb/revb.mk) and the floor steps on its spares
-# (eco/floor_steps.mk)
--include flow/kit_update.mk
--include eco/eco.mk
--include metal/metal.mk
--include eco/settle_floor.mk
--include revb/revb.mk
-include eco/floor_steps.mk
-include eco/floor_steps_bench.mk
-
-# The ECO's repair steps call procs of the layout hooks.
-$(ECO_DIR)/3_route.odb $(ECO_DIR)/5_final.odb: $(LAYOUT_HOOKS)
-
-# hand-off views of every layout
-.PHONY: handoff
-handoff: $(VIEW_DIR)/frozen/all $(VIEW_DIR)/eco/all $(VIEW_DIR)/metal/all $(VIEW_DIR)/b/all $(VIEW_DIR)/b_metal/all
-
 # spare map of a layout's views: folder, database, and the change list of a metal-only change if any
 define spare_map
 $(1)/osuna_pme_spares.txt: $(2) $(3) scripts/spare_map.tcl flow/spare_cells.tcl $(if $(3),metal/pin_moves.tcl)
@@ -100,11 +79,22 @@ $(1)/osuna_pme_spares.txt: $(2) $(3) scripts/spare_map.tcl flow/spare_cells.tcl 
 $(1)/all: $(1)/osuna_pme_spares.txt
 endef
 
-$(eval $(call spare_map,$(VIEW_DIR)/frozen,$(BUILD_DIR)/6_final.odb))
-$(eval $(call spare_map,$(VIEW_DIR)/eco,$(ECO_DIR)/5_final.odb))
-$(eval $(call spare_map,$(VIEW_DIR)/metal,$(METAL_DIR)/2_final.odb,$(METAL_LOGIC_CHANGE)))
-$(eval $(call spare_map,$(VIEW_DIR)/b,$(B_DIR)/7_final.odb))
-$(eval $(call spare_map,$(VIEW_DIR)/b_metal,$(B_METAL_DIR)/2_final.odb,$(B_METAL_CHANGE)))
+# layout stages, whose rules flow/layout.mk gives
+-include flow/layout.mk
+
+# kit update (flow/kit_update.mk), the patched sources (eco/sources.mk), and the base-layer builds: revision B
+# (revb/revb.mk), whose layout the expander top keeps the abstract of, and revision C (revc/revc.mk), the
+# layout that goes to the top. The kit-update ECO (eco/eco.mk), the metal-only changes (metal/metal.mk,
+# eco/settle_floor.mk, eco/floor_steps.mk and eco/floor_steps_bench.mk) and their configurations are no
+# longer built: they run at commit 0cf0797.
+-include flow/kit_update.mk
+include eco/sources.mk
+include revb/revb.mk
+include revc/revc.mk
+
+# hand-off views of the layout that goes to the expander top
+.PHONY: handoff
+handoff: $(VIEW_DIR)/c/all
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -116,9 +106,12 @@ $(BUILD_DIR)/%.def $(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb scripts/write_views.tcl
 	  $(PNR) scripts/write_views.tcl > $(BUILD_DIR)/$*.views.log 2>&1 || { tail -n 20 $(BUILD_DIR)/$*.views.log; exit 1; }
 
 # placed design: every endpoint constrained, placement legal, supplies connected
-check-placed: $(BUILD_DIR)/$(LAST_STAGE).odb scripts/check_placed.tcl
-	STAGE_DB=$< $(PNR) scripts/check_placed.tcl > $(BUILD_DIR)/check_placed.log 2>&1; \
-	  status=$$?; tail -n 30 $(BUILD_DIR)/check_placed.log; exit $$status
+PLACED_DB := $(BUILD_DIR)/$(LAST_STAGE).odb
+PLACED_LOG := $(BUILD_DIR)/check_placed.log
+
+check-placed: $(PLACED_DB) scripts/check_placed.tcl
+	STAGE_DB=$< $(PNR) scripts/check_placed.tcl > $(PLACED_LOG) 2>&1; \
+	  status=$$?; tail -n 30 $(PLACED_LOG); exit $$status
 
 FLOORPLAN_DB := $(BUILD_DIR)/$(LAST_STAGE).odb
 
@@ -236,54 +229,29 @@ vt-share: $(NETLIST) $(VT_DEF)
 	$(TCLSH) scripts/vt_share.tcl $(VT_DEF)
 
 # sign-off
-# The five layouts, frozen, ECO, metal-only, revision B and the floor steps on revision B, each judged by the
-# sign-off command and then by the project's own checks. Every part runs, and any failure fails the target.
+# Revision C, the layout that goes to the expander top, judged by the sign-off command and then by the
+# project's own checks. Every part runs, and any failure fails the target. Revision B's layout is built as
+# the base whose ports, pins, pin order and outline revision C keeps ([frozen] in its configuration), and is
+# first compared with release 2.1's by its sha256.
 SIGNOFF_FLAGS := --record
 
-# every file that the five configurations name, for sign-off runs started by hand (such as --release)
-SIGNOFF_INPUTS := $(NETLIST) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v \
-    $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.gds $(ECO_DIR)/5_final.v $(KIT_UPDATE_FILES) \
-    $(FLOOR_SOURCES) $(FLOOR_NETLIST) $(METAL_DIR)/2_final.def $(METAL_DIR)/2_final.gds $(METAL_DIR)/2_final.v \
-    $(B_NETLIST) $(B_DIR)/7_final.def $(B_DIR)/7_final.gds $(B_DIR)/7_final.v \
-    $(STEPS_SOURCES) $(STEPS_NETLIST) $(B_METAL_DIR)/2_final.def $(B_METAL_DIR)/2_final.gds $(B_METAL_DIR)/2_final.v
+# every file that the configuration names, for sign-off runs started by hand (such as --release)
+SIGNOFF_INPUTS := $(B_DIR)/7_final.def $(FIXES_SOURCES) $(C_NETLIST) $(C_DIR)/7_final.def $(C_DIR)/7_final.gds \
+    $(C_DIR)/7_final.v
 
 .PHONY: signoff-inputs
 signoff-inputs: $(SIGNOFF_INPUTS)
 
-# The sign-off runs go in two lanes side by side, release 1.2 and 1.3's layouts in one and revision B's two in
-# the other, which memory allows (about 16 GB a run); each lane's log is printed when both have ended. The own
-# checks share prerequisites, so they run after the lanes, one after another.
-SIGNOFF_LANES := build/signoff_lane_1.log build/signoff_lane_2.log
-
 signoff: $(SIGNOFF_INPUTS)
 	status=0; \
 	$(MAKE) released-layouts || status=1; \
-	( lane=0; \
-	  $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || lane=1; \
-	  $(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || lane=1; \
-	  $(SIGNOFF_RUN) $(FLOOR_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_metal || lane=1; \
-	  exit $$lane ) > $(word 1,$(SIGNOFF_LANES)) 2>&1 & first=$$!; \
-	( lane=0; \
-	  $(SIGNOFF_RUN) $(B_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_b || lane=1; \
-	  $(SIGNOFF_RUN) $(STEPS_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_b_metal || lane=1; \
-	  exit $$lane ) > $(word 2,$(SIGNOFF_LANES)) 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	cat $(SIGNOFF_LANES); \
-	$(MAKE) frozen-checks || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) metal-checks || status=1; \
-	$(MAKE) b-checks || status=1; \
-	$(MAKE) b-metal-checks || status=1; \
+	$(SIGNOFF_RUN) $(C_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_c || status=1; \
+	$(MAKE) c-checks || status=1; \
 	exit $$status
 
-# The released layouts rebuild byte for byte: release 1.2's frozen and ECO DEFs (run 17), release 1.3's
-# metal-only DEF (run 20) and release 2.0's revision B DEF, the base of release 2.1, each as FILE=SHA256
+# Revision B's DEF, the base layers of release 2.1 (run 24), as FILE=SHA256
 RELEASED_DEFS := \
-  $(BUILD_DIR)/6_final.def=4075696be560f0bd82b697a490b17db72fc7f54d992650a065fac799e83d95a0 \
-  $(ECO_DIR)/5_final.def=9570e5a86f7e99cca4f16f0b4c47adf51a910f12eaece46090dd12a743975b7e \
-  $(METAL_DIR)/2_final.def=4520fa9e374e18fc2617eb1b7639e30ab59d5232a1d1f27f45c47bb68a8299c4 \
-  $(B_DIR)/7_final.def=$(B_METAL_BASE_SHA256)
+  $(B_DIR)/7_final.def=dab8cb8ae8b7013bd3e514fe115f479a695f1f7e837b6747ce5b6b46251fc22b
 
 .PHONY: released-layouts released-layouts-bad-input
 released-layouts:
@@ -296,13 +264,13 @@ released-layouts:
 	done; \
 	if [ $$status -eq 0 ]; then echo "RELEASED LAYOUTS PASS"; fi; exit $$status
 
-# the metal-only DEF with one fill cell a site to the east
+# revision B's DEF with one fill cell a site to the east
 released-layouts-bad-input: CASES_DIR := build/released_cases
 released-layouts-bad-input:
 	@mkdir -p $(CASES_DIR)
-	@sed -f tests/cases/metal_base_other.sed $(METAL_DIR)/2_final.def > $(CASES_DIR)/metal_cell_moved.def
-	@! cmp -s $(METAL_DIR)/2_final.def $(CASES_DIR)/metal_cell_moved.def
-	$(call must_fail,released-layouts RELEASED_DEFS=$(CASES_DIR)/metal_cell_moved.def=4520fa9e374e18fc2617eb1b7639e30ab59d5232a1d1f27f45c47bb68a8299c4,metal_cell_moved,^RELEASED LAYOUT FAIL: .*metal_cell_moved.def has sha256)
+	@sed -f tests/cases/b_metal_base_other.sed $(B_DIR)/7_final.def > $(CASES_DIR)/b_cell_moved.def
+	@! cmp -s $(B_DIR)/7_final.def $(CASES_DIR)/b_cell_moved.def
+	$(call must_fail,released-layouts RELEASED_DEFS=$(CASES_DIR)/b_cell_moved.def=$(lastword $(subst =, ,$(RELEASED_DEFS))),b_cell_moved,^RELEASED LAYOUT FAIL: .*b_cell_moved.def has sha256)
 
 # the project's own checks on the frozen layout
 .PHONY: frozen-checks
@@ -324,34 +292,25 @@ signoff-early: $(BUILD_DIR)/$(LAST_STAGE).def
 
 # continuous integration
 ci:
-	$(MAKE) floor-sources steps-sources kit-update
+	$(MAKE) fixes-sources kit-update
 	status=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP).ci \
-	  > build/signoff_ci.log 2>&1 & frozen=$$!; \
-	$(SIGNOFF_RUN) $(FLOOR_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP)_metal.ci \
-	  > build/signoff_metal_ci.log 2>&1 & patched=$$!; \
-	$(SIGNOFF_RUN) $(STEPS_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(TOP)_b_metal.ci \
-	  > build/signoff_b_metal_ci.log 2>&1 & steps=$$!; \
+	$(SIGNOFF_RUN) $(C_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP)_c.ci \
+	  > build/signoff_c_ci.log 2>&1 & function=$$!; \
 	$(MAKE) ci-layout > build/ci_layout.log 2>&1 || status=1; \
-	wait $$frozen || status=1; \
-	wait $$patched || status=1; \
-	wait $$steps || status=1; \
-	cat build/signoff_ci.log build/signoff_metal_ci.log build/signoff_b_metal_ci.log build/ci_layout.log; \
+	wait $$function || status=1; \
+	cat build/signoff_c_ci.log build/ci_layout.log; \
 	exit $$status
 
-# the layout part of CI, beside the function checks: the frozen flow and revision B's to placement, each with its
-# equivalence proof and early sign-off
+# the layout part of CI, beside the function checks: revision C's flow to placement, with the placed checks,
+# the equivalence proof of the placed netlist, the early sign-off, the floorplan check and the SLVT share
 .PHONY: ci-layout
 ci-layout:
-	$(MAKE) place
-	$(MAKE) check-placed
-	$(MAKE) equiv
-	$(MAKE) signoff-early
-	$(MAKE) check-floorplan
-	$(MAKE) vt-share
-	$(MAKE) b-place
-	$(MAKE) equiv-b-place
-	$(MAKE) b-early
+	$(MAKE) c-place
+	$(MAKE) check-placed PLACED_DB=$(C_DIR)/4_place.odb PLACED_LOG=$(C_DIR)/check_placed.log
+	$(MAKE) equiv-c-place
+	$(MAKE) c-early
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(C_DIR)/4_place.odb
+	$(MAKE) vt-share VT_DEF=$(C_DIR)/4_place.def NETLIST=$(C_NETLIST)
 
 # scan shift, four-state reset and port skew checks
 DFT_DIR := build/dft
@@ -566,11 +525,8 @@ spares:
 
 # a cluster without its XOR gate, taken from the cluster farthest from the others, and a spare NAND input off
 # its tie net; the frozen layout with the 8 clusters nearest the register unit taken, which leaves cells beyond
-# the reach; on the metal layout, a change list with a move that the layout does not have, and a spare in use
-# with one moved input back on its tie net
+# the reach
 SPARE_CASES := spare_cluster_missing_cell spare_input_untied
-SPARE_METAL_DB := $(METAL_DIR)/2_final.odb
-SPARE_METAL_CHANGE := $(METAL_DIR)/settle_floor_change.txt
 
 spares-bad-inputs: CASES_DIR := $(SPARE_DIR)/cases
 spares-bad-inputs:
@@ -583,13 +539,6 @@ spares-bad-inputs:
 	$(call must_fail,spares SPARE_DB=$(CASES_DIR)/spare_cluster_missing_cell.odb SPARE_DIR=$(CASES_DIR)/spare_cluster_missing_cell,spare_cluster_missing_cell,^SPARES FAIL: .*incomplete clusters? \(.*spare_[0-9]+: xor2 missing.*\))
 	$(call must_fail,spares SPARE_DB=$(CASES_DIR)/spare_input_untied.odb SPARE_DIR=$(CASES_DIR)/spare_input_untied,spare_input_untied,^SPARES FAIL: .*spare inputs? not tied \(.*spare_[0-9]+_nand2_0/B.*\))
 	$(call must_fail,spares SPARE_TAKEN_UNIT='u_regs.*' SPARE_TAKEN_COUNT=8 SPARE_DIR=$(CASES_DIR)/spare_regs_taken,spare_regs_taken,^SPARES FAIL: .*[0-9]+ cells over the reach of 25 um with 8 clusters taken near u_regs)
-	@sed -f tests/cases/spare_change_extra_move.sed $(SPARE_METAL_CHANGE) > $(CASES_DIR)/spare_change_extra_move.txt
-	$(call must_fail,spares SPARE_DB=$(SPARE_METAL_DB) SPARE_CHANGE=$(CASES_DIR)/spare_change_extra_move.txt REACH_LIMIT= SPARE_DIR=$(CASES_DIR)/spare_change_extra_move,spare_change_extra_move,^SPARES FAIL: .*pin moves? of the change list not in the layout \(.*spare_05_nand3/A is on spare_05_high$(comma) not settle_floor_floor as listed.*\))
-	@STAGE_DB=$(SPARE_METAL_DB) SPARE_CHANGE=$(SPARE_METAL_CHANGE) CASE_DB=$(CASES_DIR)/spare_used_input_tied.odb \
-	  $(PNR) tests/cases/spare_used_input_tied.tcl > $(CASES_DIR)/spare_used_input_tied_case.log 2>&1 \
-	  || { tail -n 20 $(CASES_DIR)/spare_used_input_tied_case.log; exit 1; }
-	@grep '^spare_used_input_tied: ' $(CASES_DIR)/spare_used_input_tied_case.log
-	$(call must_fail,spares SPARE_DB=$(CASES_DIR)/spare_used_input_tied.odb SPARE_CHANGE=$(SPARE_METAL_CHANGE) REACH_LIMIT= SPARE_DIR=$(CASES_DIR)/spare_used_input_tied,spare_used_input_tied,^SPARES FAIL: .*pin moves? of the change list not in the layout \(.*spare_[0-9]+_[a-z0-9_]+/[A-Z0-9]+ is on spare_[0-9]+_(high|low)$(comma) not .* as listed.*\))
 
 # a group whose pattern matches no port, and a port buffer with its output cut
 port-hold-bad-inputs: CASES_DIR := $(PORT_HOLD_DIR)/cases
@@ -612,9 +561,9 @@ power-groups:
 	python3 scripts/power_groups.py --macro-cells "$(MACRO_NAMES)" $(if $(POWER_BUDGET),--budget $(POWER_BUDGET)) \
 	  $(POWER_SIGNOFF_DIR)
 
-# a budget whose total is under release 1.3's metal-only layout (92.50 mW), a budget without the spares, and
-# that layout's instance table without the copy engine's rows
-POWER_CASE_DIR := build/signoff/$(TOP)_metal
+# a budget whose total is under revision C's power, a budget without the spares, and revision C's instance
+# table without the copy engine's rows
+POWER_CASE_DIR := build/signoff/$(TOP)_c
 
 power-groups-bad-inputs: CASES_DIR := $(POWER_DIR)/cases
 power-groups-bad-inputs:
@@ -622,7 +571,7 @@ power-groups-bad-inputs:
 	@cp $(POWER_CASE_DIR)/report.json $(CASES_DIR)/power_rows_lost/
 	@sed -f tests/cases/power_rows_lost.sed $(POWER_CASE_DIR)/power/instances.tsv > $(CASES_DIR)/power_rows_lost/power/instances.tsv
 	@! cmp -s $(POWER_CASE_DIR)/power/instances.tsv $(CASES_DIR)/power_rows_lost/power/instances.tsv
-	$(call must_fail,power-groups POWER_SIGNOFF_DIR=$(POWER_CASE_DIR) POWER_BUDGET=tests/cases/power_total_under.txt,power_total_under,^POWER GROUPS FAIL: total 92.50 mW over its budget of 92.39 mW$$)
+	$(call must_fail,power-groups POWER_SIGNOFF_DIR=$(POWER_CASE_DIR) POWER_BUDGET=tests/cases/power_total_under.txt,power_total_under,^POWER GROUPS FAIL: total [0-9.]+ mW over its budget of 92.39 mW$$)
 	$(call must_fail,power-groups POWER_SIGNOFF_DIR=$(POWER_CASE_DIR) POWER_BUDGET=tests/cases/power_budget_no_spares.txt,power_budget_no_spares,^POWER GROUPS FAIL: .* has no budget for spares$$)
 	$(call must_fail,power-groups POWER_SIGNOFF_DIR=$(CASES_DIR)/power_rows_lost,power_rows_lost,^POWER GROUPS FAIL: instance table [0-9.]+ mW$(comma) not within 0.5%)
 

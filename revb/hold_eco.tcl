@@ -10,11 +10,16 @@ source $flow_dir/settings.tcl
 # Sign-off's order: parasitics, constraints, then the parasitics again. The port budgets count from the
 # register nearest the mean clock arrival, which the constraints pick when they are read. The stages on
 # extracted wires picked another one, and three input ports read 1.1 to 2.7 ps under +6 ps here (run 23).
-read_spef $build_dir/6_final.spef
+# HOLD_SPEF names other parasitics of the same layout to pad against, where a revision gives them.
+set hold_spef $build_dir/6_final.spef
+if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
+  set hold_spef $::env(HOLD_SPEF)
+}
+read_spef $hold_spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
+read_spef $hold_spef
 report_checks -path_delay min -format end -group_path_count 10
 puts "Before: hold slack [corner_slack fast min] (fast)"
 

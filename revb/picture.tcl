@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
     incr spares
   }
 }
-puts "Revision B picture: $taps taps and $spares spare cells"
+puts "Base-layer picture: $taps taps and $spares spare cells"
 
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

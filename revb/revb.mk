@@ -1,37 +1,32 @@
-# Revision B: a new base-layer build with release 1.3's function, the kit update taken natively, the SRAM clock
-# taps built before the tree and the spares sized for a change at the register unit. Its stages are the frozen
-# layout's scripts where the plan keeps them, run on build/osuna_pme_b with the revision's settings.
+# Base-layer builds that take the kit update natively, with the SRAM clock taps built before the tree and the
+# spares sized for a change at the register unit: revision B (release 1.3's function, the base layers of
+# release 2.1) and revision C (revc/revc.mk). Their stages are the frozen layout's scripts where the plan keeps
+# them, each run on build/osuna_pme_REVISION with these settings.
 
-B_DIR := build/$(TOP)_b
-B_SYNTH_DIR := $(B_DIR)/synth
-B_NETLIST := $(B_DIR)/1_synth.v
-B_SCRIPT_DIR := revb
-B_SETTINGS := $(B_SCRIPT_DIR)/settings.tcl
-B_KIT_FILES := $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt banned_cells.tcl layer_rc.tcl rcx_patterns.rules)
-B_SIGNOFF_CONFIG := signoff/$(TOP)_b.toml
+BASE_SCRIPT_DIR := revb
+BASE_SETTINGS := $(BASE_SCRIPT_DIR)/settings.tcl
+BASE_KIT_FILES := $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt banned_cells.tcl layer_rc.tcl rcx_patterns.rules)
+BASE_COMMON := $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/settings.tcl $(LAYOUT_HOOKS) $(BASE_SETTINGS) $(BASE_KIT_FILES)
+BASE_ROUTE_COMMON := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings.tcl $(LAYOUT_HOOKS) $(BASE_SETTINGS) $(BASE_KIT_FILES) $(SDC_FUNC)
 
 # spares: the layout keeps every cell in reach with the 8 clusters nearest the register unit taken
-B_TAKEN_UNIT := u_regs.*
-B_TAKEN_COUNT := 8
+BASE_TAKEN_UNIT := u_regs.*
+BASE_TAKEN_COUNT := 8
 
-.PHONY: b-synth b-place b-cts b-route b-final b-early b-banned-cells equiv-b equiv-b-place b-checks b-bad-inputs
+# synthesis with the banned cells barred
+BASE_SYNTH_OPTIONS := -effort medium
 
-# synthesis of the patched RTL, with the banned cells barred
-b-synth: $(B_NETLIST)
-
-B_SYNTH_OPTIONS := -effort medium
-
-# Synthesis of patched sources as revision B's: folder, sources stamp, RTL files and netlist. The stamp takes
-# the folder's SYNTH_DIR too, since SYNTH_CMD names the run record in it.
+# Synthesis of patched sources as a base-layer build's: folder, sources stamp, RTL files and netlist. The
+# stamp takes the folder's SYNTH_DIR too, since SYNTH_CMD names the run record in it.
 define banned_cell_synthesis
 $(1)/inputs.sha $(1)/$(TOP).v: SYNTH_DIR := $(1)
 $(1)/inputs.sha: $(2) $(SDC_FUNC) $(SYNTH_SCRIPT) $(KIT_UPDATE_DIR)/banned_cells.txt FORCE
-	$$(call content_stamp,$$(SYNTH_VERSION) $$(SYNTH_CMD) $$(TOP_PARAMETERS) $$(B_SYNTH_OPTIONS))
+	$$(call content_stamp,$$(SYNTH_VERSION) $$(SYNTH_CMD) $$(TOP_PARAMETERS) $$(BASE_SYNTH_OPTIONS))
 
 $(1)/$(TOP).v: $(1)/inputs.sha
 	rm -rf $(1)/stages $(1)/hints $(1)/run.json
 	TOP=$$(TOP) SYNTH_DIR=$(1) TOP_PARAMETERS="$$(TOP_PARAMETERS)" RTL_FILES="$(3)" \
-	  SYNTH_DONT_USE="$$$$(cat $$(KIT_UPDATE_DIR)/banned_cells.txt)" SYNTH_OPTIONS="$$(B_SYNTH_OPTIONS)" \
+	  SYNTH_DONT_USE="$$$$(cat $$(KIT_UPDATE_DIR)/banned_cells.txt)" SYNTH_OPTIONS="$$(BASE_SYNTH_OPTIONS)" \
 	  $$(SYNTH_CMD) > $(1)/synth.log 2>&1 || { tail -n 40 $(1)/synth.log; exit 1; }
 
 $(4): $(1)/$(TOP).v $(SYNTH_NETLIST_HOOK)
@@ -39,163 +34,178 @@ $(4): $(1)/$(TOP).v $(SYNTH_NETLIST_HOOK)
 	@if cmp -s $$@.new $$@; then rm $$@.new; echo "$$@ unchanged"; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call banned_cell_synthesis,$(B_SYNTH_DIR),$(FLOOR_SOURCES),$(FLOOR_RTL_FILES),$(B_NETLIST)))
-
-# layout stages
-B_ENV = BUILD_DIR=$(B_DIR) NETLIST=$(B_NETLIST) REVISION_SETTINGS=$(B_SETTINGS) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
-B_COMMON := $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/settings.tcl $(LAYOUT_HOOKS) $(B_SETTINGS) $(B_KIT_FILES)
-B_ROUTE_COMMON := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings.tcl $(LAYOUT_HOOKS) $(B_SETTINGS) $(B_KIT_FILES) $(SDC_FUNC)
-
-define b_stage
-	@mkdir -p $(B_DIR)
-	$(B_ENV) $(2) $(PNR) $(1) > $(B_DIR)/$(basename $(notdir $(1))).log 2>&1 || { tail -n 30 $(B_DIR)/$(basename $(notdir $(1))).log; exit 1; }
+# one stage: folder, script, further environment
+define base_stage
+	@mkdir -p $(1)
+	BUILD_DIR=$(1) NETLIST=$(1)/1_synth.v REVISION_SETTINGS=$(BASE_SETTINGS) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) $(3) \
+	  $(PNR) $(2) > $(1)/$(basename $(notdir $(2))).log 2>&1 || { tail -n 30 $(1)/$(basename $(notdir $(2))).log; exit 1; }
 endef
-
-$(B_DIR)/2_floorplan.odb: $(B_NETLIST) $(SDC_FUNC) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/ft_pin_order.txt $(B_COMMON)
-	$(call b_stage,$(FLOW_DIR)/floorplan.tcl)
-
-$(B_DIR)/3_pdn.odb: $(B_DIR)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl
-	$(call b_stage,$(FLOW_DIR)/pdn.tcl)
-
-$(B_DIR)/3_1_scan_swap.odb: $(B_DIR)/3_pdn.odb $(FLOW_DIR)/scan_swap.tcl
-	$(call b_stage,$(FLOW_DIR)/scan_swap.tcl)
-
-$(B_DIR)/3_2_global_place.odb: $(B_DIR)/3_1_scan_swap.odb $(SDC_FUNC) $(FLOW_DIR)/place.tcl $(B_COMMON)
-	$(call b_stage,$(FLOW_DIR)/place.tcl)
-
-$(B_DIR)/3_3_spares.odb: $(B_DIR)/3_2_global_place.odb $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/spare_cells.tcl $(B_COMMON)
-	$(call b_stage,$(FLOW_DIR)/spares.tcl,SPARE_TAKEN_UNIT='$(B_TAKEN_UNIT)' SPARE_TAKEN_COUNT=$(B_TAKEN_COUNT))
-
-$(B_DIR)/3_4_stitch.odb: $(B_DIR)/3_3_spares.odb $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/scan_registers.tcl
-	$(call b_stage,$(FLOW_DIR)/stitch.tcl)
-
-$(B_DIR)/4_place.odb $(B_DIR)/4_place.def $(B_DIR)/4_place.v &: $(B_DIR)/3_4_stitch.odb $(SDC_FUNC) \
-    $(FLOW_DIR)/detail_place.tcl $(B_COMMON)
-	$(call b_stage,$(FLOW_DIR)/detail_place.tcl)
 
 # The tree stage stops above 40 hold cells on the SRAM inputs (in its script) and above the clock network's
 # power budget: release 1.1's ECO layout (4.92 mW) plus the clock pins of 124 spare registers. The budget is
 # judged on placement estimates with the timer's activity, scaled by sign-off's figure over this script's on
-# release 1.3's metal-only layout. A miss that signoff/pending lists goes on where B_CLOCK_POWER_LISTED is 1,
-# with the miss printed. Three attempts missed the budget (run 23), and the miss is listed.
-B_CLOCK_POWER_BUDGET := 4.966
-B_CLOCK_POWER_SCALE_BASE := 5.830
-B_CLOCK_POWER_LISTED := 1
-
-$(B_DIR)/5_cts.odb: $(B_DIR)/4_place.odb $(B_SCRIPT_DIR)/cts.tcl $(B_SCRIPT_DIR)/clock_power.tcl $(CLOCK_COMMON) \
-    $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/scan_registers.tcl $(B_ROUTE_COMMON)
-	$(call b_stage,$(B_SCRIPT_DIR)/cts.tcl)
-	@$(B_ENV) STAGE_DB=$@ CLOCK_POWER_BUDGET=$(B_CLOCK_POWER_BUDGET) CLOCK_POWER_SCALE_BASE=$(B_CLOCK_POWER_SCALE_BASE) \
-	  $(PNR) $(B_SCRIPT_DIR)/clock_power.tcl > $(B_DIR)/clock_power.log 2>&1; status=$$?; \
-	  grep '^Clock network\|^CLOCK POWER' $(B_DIR)/clock_power.log; \
-	  if [ $$status -ne 0 ] && [ "$(B_CLOCK_POWER_LISTED)" = 1 ] && grep -q '^CLOCK POWER FAIL: .* over the budget' $(B_DIR)/clock_power.log; then \
-	    echo "The clock network's power miss is listed in signoff/pending; the flow goes on."; \
-	  elif [ $$status -ne 0 ]; then mv $@ $(B_DIR)/5_cts_stopped.odb; exit 1; fi
-
-$(B_DIR)/5_route.odb: $(B_DIR)/5_cts.odb $(FLOW_DIR)/route.tcl $(B_ROUTE_COMMON)
-	$(call b_stage,$(FLOW_DIR)/route.tcl)
-
-$(B_DIR)/5_1_fast_hold.odb: $(B_DIR)/5_route.odb $(FLOW_DIR)/fast_hold.tcl $(B_ROUTE_COMMON)
-	$(call b_stage,$(FLOW_DIR)/fast_hold.tcl)
-
-$(B_DIR)/6_final.odb $(B_DIR)/6_final.def $(B_DIR)/6_final.v &: $(B_DIR)/5_1_fast_hold.odb $(FLOW_DIR)/finish.tcl \
-    $(B_ROUTE_COMMON)
-	$(call b_stage,$(FLOW_DIR)/finish.tcl)
-
-# hold at FF as sign-off reads it, padded by ECO where it misses
-$(B_DIR)/7_final.odb $(B_DIR)/7_final.def $(B_DIR)/7_final.v $(B_DIR)/7_final.spef &: $(B_DIR)/6_final.odb \
-    $(B_SCRIPT_DIR)/hold_eco.tcl $(B_ROUTE_COMMON)
-	$(call b_stage,$(B_SCRIPT_DIR)/hold_eco.tcl)
-
-$(B_DIR)/7_final.gds: $(B_DIR)/7_final.def $(FLOW_DIR)/merge_gds.py
-	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) -rd allow_empty='fake.*' -r $(FLOW_DIR)/merge_gds.py \
-	  > $(B_DIR)/merge_gds.log 2>&1 || { tail -n 20 $(B_DIR)/merge_gds.log; exit 1; }
-
-b-place: $(B_DIR)/4_place.odb $(B_DIR)/4_place.def $(B_DIR)/4_place.v
-b-cts: $(B_DIR)/5_cts.odb
-b-route: $(B_DIR)/5_route.odb
-b-final: $(B_DIR)/7_final.odb $(B_DIR)/7_final.def $(B_DIR)/7_final.v $(B_DIR)/7_final.gds
-
-# early sign-off of the placed layout: constraints and taps, and placement, macros and grid
-b-early: $(B_DIR)/4_place.def
-	$(SIGNOFF_RUN) $(B_SIGNOFF_CONFIG) --early $< --out build/signoff/$(TOP)_b.early
-	$(SIGNOFF_RUN) $(B_SIGNOFF_CONFIG) -D stage=4_place --only placement,macros,grid --out build/signoff/$(TOP)_b.placed
+# release 1.3's metal-only layout. A miss that signoff/pending lists goes on where CLOCK_POWER_LISTED is 1,
+# with the miss printed. Three attempts missed the budget on revision B (run 23), and the miss is listed.
+CLOCK_POWER_BUDGET := 4.966
+CLOCK_POWER_SCALE_BASE := 5.830
+CLOCK_POWER_LISTED := 1
 
 # netlist of every stage's database, for the banned-cell count
-B_STAGES := 2_floorplan 3_pdn 3_1_scan_swap 3_2_global_place 3_3_spares 3_4_stitch 4_place 5_cts 5_route 5_1_fast_hold 6_final 7_final
+BASE_STAGES := 2_floorplan 3_pdn 3_1_scan_swap 3_2_global_place 3_3_spares 3_4_stitch 4_place 5_cts 5_route 5_1_fast_hold 6_final 7_final
 
-$(B_DIR)/netlists/%.v: $(B_DIR)/%.odb scripts/write_views.tcl
-	@mkdir -p $(@D)
-	STAGE_DB=$< STAGE_DEF=$(@D)/$*.def STAGE_NETLIST=$@ $(PNR) scripts/write_views.tcl > $(@D)/$*.log 2>&1 \
-	  || { tail -n 20 $(@D)/$*.log; exit 1; }
+# revision bounds: 1,666 hold cells away from the SRAMs in release 1.3, 40 on them and 2.5% for the tree
+BASE_HOLD_BUDGET := 1750
+BASE_MACRO_HOLD_LIMIT := 40
+BASE_POWER_BUDGET := $(BASE_SCRIPT_DIR)/power_budget.txt
 
-# Banned cells on the netlist of every stage
-b-banned-cells: $(addprefix $(B_DIR)/netlists/,$(addsuffix .v,$(B_STAGES))) $(B_NETLIST) $(KIT_UPDATE_DIR)/banned_cells.txt
-	@status=0; for netlist in $(B_NETLIST) $(addprefix $(B_DIR)/netlists/,$(addsuffix .v,$(B_STAGES))); do \
-	  echo "$$netlist:"; $(TCLSH) scripts/banned_cells.tcl $$netlist $(KIT_UPDATE_DIR)/banned_cells.txt || status=1; \
-	done; exit $$status
+# Every rule of one base-layer build: the revision's letter in capitals and in lower case. It reads
+# REVISION_DIR, REVISION_NETLIST, REVISION_SOURCES, REVISION_RTL_FILES, REVISION_SIGNOFF_CONFIG and
+# REVISION_HOLD_SPEF with the capital letter in place of REVISION.
+define base_layer_build
+$(eval $(call banned_cell_synthesis,$($(1)_DIR)/synth,$($(1)_SOURCES),$($(1)_RTL_FILES),$($(1)_NETLIST)))
 
-# equivalence of the placed and the routed netlists with the patched RTL, guided by revision B's synthesis
-equiv-b-place: $(EQUIV_DIR)/b_place/pass
-equiv-b: $(EQUIV_DIR)/b/pass
+.PHONY: $(2)-synth $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-early $(2)-banned-cells $(2)-banned-cells-one \
+        equiv-$(2) equiv-$(2)-place $(2)-checks $(2)-bad-inputs $(2)-picture
+$(2)-synth: $($(1)_NETLIST)
 
-$(EQUIV_DIR)/b_place/pass: $(B_DIR)/4_place.v $(B_NETLIST) $(EQUIV_JOB) $(EQUIV_NETLIST_HOOK)
-	$(call equivalence_job,$(@D),$<,--remove-port scan_out,$(EQUIV_NETLIST_HOOK_CMD),scan_en: 0,$(FLOOR_RTL_FILES),$(B_SYNTH_DIR))
-	touch $@
+# layout stages
+$($(1)_DIR)/2_floorplan.odb: $($(1)_NETLIST) $(SDC_FUNC) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/ft_pin_order.txt $(BASE_COMMON)
+	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/floorplan.tcl)
 
-$(EQUIV_DIR)/b/pass: $(B_DIR)/7_final.v $(B_NETLIST) $(EQUIV_JOB) $(EQUIV_NETLIST_HOOK)
-	$(call equivalence_job,$(@D),$<,--remove-port scan_out,$(EQUIV_NETLIST_HOOK_CMD),scan_en: 0,$(FLOOR_RTL_FILES),$(B_SYNTH_DIR))
-	touch $@
+$($(1)_DIR)/3_pdn.odb: $($(1)_DIR)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl
+	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/pdn.tcl)
 
-# the project's own checks on revision B's layout
-B_DFT_DIR := build/dft_b
-# revision B's bounds: 1,666 hold cells away from the SRAMs in release 1.3, 40 on them and 2.5% for the tree
-B_HOLD_BUDGET := 1750
-B_MACRO_HOLD_LIMIT := 40
-B_POWER_BUDGET := $(B_SCRIPT_DIR)/power_budget.txt
+$($(1)_DIR)/3_1_scan_swap.odb: $($(1)_DIR)/3_pdn.odb $(FLOW_DIR)/scan_swap.tcl
+	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/scan_swap.tcl)
 
-b-checks: $(B_DIR)/7_final.v $(B_DIR)/7_final.odb $(B_DIR)/7_final.def
+$($(1)_DIR)/3_2_global_place.odb: $($(1)_DIR)/3_1_scan_swap.odb $(SDC_FUNC) $(FLOW_DIR)/place.tcl $(BASE_COMMON)
+	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/place.tcl)
+
+$($(1)_DIR)/3_3_spares.odb: $($(1)_DIR)/3_2_global_place.odb $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/spare_cells.tcl $(BASE_COMMON)
+	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/spares.tcl,SPARE_TAKEN_UNIT='$(BASE_TAKEN_UNIT)' SPARE_TAKEN_COUNT=$(BASE_TAKEN_COUNT))
+
+$($(1)_DIR)/3_4_stitch.odb: $($(1)_DIR)/3_3_spares.odb $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/scan_registers.tcl
+	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/stitch.tcl)
+
+$($(1)_DIR)/4_place.odb $($(1)_DIR)/4_place.def $($(1)_DIR)/4_place.v &: $($(1)_DIR)/3_4_stitch.odb $(SDC_FUNC) \
+    $(FLOW_DIR)/detail_place.tcl $(BASE_COMMON)
+	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/detail_place.tcl)
+
+$($(1)_DIR)/5_cts.odb: $($(1)_DIR)/4_place.odb $(BASE_SCRIPT_DIR)/cts.tcl $(BASE_SCRIPT_DIR)/clock_power.tcl $(CLOCK_COMMON) \
+    $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/scan_registers.tcl $(BASE_ROUTE_COMMON)
+	$$(call base_stage,$($(1)_DIR),$(BASE_SCRIPT_DIR)/cts.tcl)
+	@BUILD_DIR=$($(1)_DIR) NETLIST=$($(1)_NETLIST) REVISION_SETTINGS=$(BASE_SETTINGS) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
+	  STAGE_DB=$$@ CLOCK_POWER_BUDGET=$(CLOCK_POWER_BUDGET) CLOCK_POWER_SCALE_BASE=$(CLOCK_POWER_SCALE_BASE) \
+	  $$(PNR) $(BASE_SCRIPT_DIR)/clock_power.tcl > $($(1)_DIR)/clock_power.log 2>&1; status=$$$$?; \
+	  grep '^Clock network\|^CLOCK POWER' $($(1)_DIR)/clock_power.log; \
+	  if [ $$$$status -ne 0 ] && [ "$(CLOCK_POWER_LISTED)" = 1 ] && grep -q '^CLOCK POWER FAIL: .* over the budget' $($(1)_DIR)/clock_power.log; then \
+	    echo "The clock network's power miss is listed in signoff/pending; the flow goes on."; \
+	  elif [ $$$$status -ne 0 ]; then mv $$@ $($(1)_DIR)/5_cts_stopped.odb; exit 1; fi
+
+$($(1)_DIR)/5_route.odb: $($(1)_DIR)/5_cts.odb $(FLOW_DIR)/route.tcl $(BASE_ROUTE_COMMON)
+	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/route.tcl)
+
+$($(1)_DIR)/5_1_fast_hold.odb: $($(1)_DIR)/5_route.odb $(FLOW_DIR)/fast_hold.tcl $(BASE_ROUTE_COMMON)
+	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/fast_hold.tcl)
+
+$($(1)_DIR)/6_final.odb $($(1)_DIR)/6_final.def $($(1)_DIR)/6_final.v &: $($(1)_DIR)/5_1_fast_hold.odb $(FLOW_DIR)/finish.tcl \
+    $(BASE_ROUTE_COMMON)
+	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/finish.tcl)
+
+# hold at FF as sign-off reads it, padded by ECO where it misses, on the parasitics that REVISION_HOLD_SPEF
+# names where a revision gives them
+$($(1)_DIR)/7_final.odb $($(1)_DIR)/7_final.def $($(1)_DIR)/7_final.v $($(1)_DIR)/7_final.spef &: $($(1)_DIR)/6_final.odb \
+    $(BASE_SCRIPT_DIR)/hold_eco.tcl $(BASE_ROUTE_COMMON) $($(1)_HOLD_SPEF)
+	$$(call base_stage,$($(1)_DIR),$(BASE_SCRIPT_DIR)/hold_eco.tcl,$(if $($(1)_HOLD_SPEF),HOLD_SPEF=$($(1)_HOLD_SPEF)))
+
+$($(1)_DIR)/7_final.gds: $($(1)_DIR)/7_final.def $(FLOW_DIR)/merge_gds.py
+	klayout -zz -rd def_file=$$< -rd gds_file=$$@ -rd top=$(TOP) -rd allow_empty='fake.*' -r $(FLOW_DIR)/merge_gds.py \
+	  > $($(1)_DIR)/merge_gds.log 2>&1 || { tail -n 20 $($(1)_DIR)/merge_gds.log; exit 1; }
+
+$(2)-place: $($(1)_DIR)/4_place.odb $($(1)_DIR)/4_place.def $($(1)_DIR)/4_place.v
+$(2)-cts: $($(1)_DIR)/5_cts.odb
+$(2)-route: $($(1)_DIR)/5_route.odb
+$(2)-final: $($(1)_DIR)/7_final.odb $($(1)_DIR)/7_final.def $($(1)_DIR)/7_final.v $($(1)_DIR)/7_final.gds
+
+# early sign-off of the placed layout: constraints and taps, and placement, macros and grid
+$(2)-early: $($(1)_DIR)/4_place.def
+	$$(SIGNOFF_RUN) $($(1)_SIGNOFF_CONFIG) --early $$< --out build/signoff/$(TOP)_$(2).early
+	$$(SIGNOFF_RUN) $($(1)_SIGNOFF_CONFIG) -D stage=4_place --only placement,macros,grid --out build/signoff/$(TOP)_$(2).placed
+
+$($(1)_DIR)/netlists/%.v: $($(1)_DIR)/%.odb scripts/write_views.tcl
+	@mkdir -p $$(@D)
+	STAGE_DB=$$< STAGE_DEF=$$(@D)/$$*.def STAGE_NETLIST=$$@ $$(PNR) scripts/write_views.tcl > $$(@D)/$$*.log 2>&1 \
+	  || { tail -n 20 $$(@D)/$$*.log; exit 1; }
+
+# banned cells on the netlist of every stage
+$(2)-banned-cells: $(addprefix $($(1)_DIR)/netlists/,$(addsuffix .v,$(BASE_STAGES))) $($(1)_NETLIST) $(KIT_UPDATE_DIR)/banned_cells.txt
+	@status=0; for netlist in $($(1)_NETLIST) $(addprefix $($(1)_DIR)/netlists/,$(addsuffix .v,$(BASE_STAGES))); do \
+	  echo "$$$$netlist:"; $$(TCLSH) scripts/banned_cells.tcl $$$$netlist $(KIT_UPDATE_DIR)/banned_cells.txt || status=1; \
+	done; exit $$$$status
+
+$(2)-banned-cells-one:
+	$$(TCLSH) scripts/banned_cells.tcl $$(BANNED_ONE) $(KIT_UPDATE_DIR)/banned_cells.txt
+
+# The banned-cell count must fail on the placed netlist with one of its flops made a banned one.
+$(2)-bad-inputs: CASES_DIR := $($(1)_DIR)/cases
+$(2)-bad-inputs: $($(1)_DIR)/netlists/4_place.v $(KIT_UPDATE_DIR)/banned_cells.txt
+	@mkdir -p $$(CASES_DIR)
+	@sed -f tests/cases/b_flop_banned.sed $($(1)_DIR)/netlists/4_place.v > $$(CASES_DIR)/flop_banned.v
+	@! cmp -s $($(1)_DIR)/netlists/4_place.v $$(CASES_DIR)/flop_banned.v
+	$$(call must_fail,$(2)-banned-cells-one BANNED_ONE=$$(CASES_DIR)/flop_banned.v,flop_banned,^BANNED CELLS FAIL)
+
+# equivalence of the placed and the routed netlists with the patched RTL, guided by the revision's synthesis
+equiv-$(2)-place: $(EQUIV_DIR)/$(2)_place/pass
+equiv-$(2): $(EQUIV_DIR)/$(2)/pass
+
+$(EQUIV_DIR)/$(2)_place/pass: $($(1)_DIR)/4_place.v $($(1)_NETLIST) $(EQUIV_JOB) $(EQUIV_NETLIST_HOOK)
+	$$(call equivalence_job,$$(@D),$$<,--remove-port scan_out,$$(EQUIV_NETLIST_HOOK_CMD),scan_en: 0,$($(1)_RTL_FILES),$($(1)_DIR)/synth)
+	touch $$@
+
+$(EQUIV_DIR)/$(2)/pass: $($(1)_DIR)/7_final.v $($(1)_NETLIST) $(EQUIV_JOB) $(EQUIV_NETLIST_HOOK)
+	$$(call equivalence_job,$$(@D),$$<,--remove-port scan_out,$$(EQUIV_NETLIST_HOOK_CMD),scan_en: 0,$($(1)_RTL_FILES),$($(1)_DIR)/synth)
+	touch $$@
+
+# the project's own checks on the layout
+$(2)-checks: $($(1)_DIR)/7_final.v $($(1)_DIR)/7_final.odb $($(1)_DIR)/7_final.def
 	status=0; \
-	$(MAKE) b-banned-cells || status=1; \
-	$(MAKE) equiv-b || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(B_DIR)/7_final.v SCAN_DIR=$(B_DFT_DIR)/scan || status=1; \
-	$(MAKE) reset-x-netlist RESET_NETLIST=$(B_DIR)/7_final.v RESET_DIR=$(B_DFT_DIR)/reset || status=1; \
-	$(MAKE) port-skew SKEW_DB=$(B_DIR)/7_final.odb SKEW_DIR=$(B_DFT_DIR)/skew || status=1; \
-	$(MAKE) vt-share VT_DEF=$(B_DIR)/7_final.def NETLIST=$(B_NETLIST) || status=1; \
-	$(MAKE) check-floorplan FLOORPLAN_DB=$(B_DIR)/7_final.odb || status=1; \
-	$(MAKE) hold-buffers HOLD_DB=$(B_DIR)/7_final.odb HOLD_DIR=$(B_DFT_DIR)/hold HOLD_LIMIT=$(B_HOLD_BUDGET) || status=1; \
-	$(MAKE) hold-slack HOLD_DB=$(B_DIR)/7_final.odb HOLD_DIR=$(B_DFT_DIR)/hold || status=1; \
-	$(MAKE) macro-leads HOLD_DB=$(B_DIR)/7_final.odb LEADS_DIR=$(B_DFT_DIR)/leads LEADS_CORNERS=FF \
-	  MACRO_HOLD_LIMIT=$(B_MACRO_HOLD_LIMIT) || status=1; \
-	$(MAKE) macro-leads HOLD_DB=$(B_DIR)/7_final.odb LEADS_DIR=$(B_DFT_DIR)/leads LEADS_CORNERS=SS || status=1; \
-	$(MAKE) spares SPARE_DB=$(B_DIR)/7_final.odb SPARE_DIR=$(B_DFT_DIR)/spares || status=1; \
-	$(MAKE) spares SPARE_DB=$(B_DIR)/7_final.odb SPARE_DIR=$(B_DFT_DIR)/spares_taken \
-	  SPARE_TAKEN_UNIT='$(B_TAKEN_UNIT)' SPARE_TAKEN_COUNT=$(B_TAKEN_COUNT) || status=1; \
-	$(MAKE) power-groups POWER_SIGNOFF_DIR=build/signoff/$(TOP)_b POWER_BUDGET=$(B_POWER_BUDGET) || status=1; \
-	exit $$status
+	$$(MAKE) $(2)-banned-cells || status=1; \
+	$$(MAKE) equiv-$(2) || status=1; \
+	$$(MAKE) scan-shift SCAN_NETLIST=$($(1)_DIR)/7_final.v SCAN_DIR=build/dft_$(2)/scan || status=1; \
+	$$(MAKE) reset-x-netlist RESET_NETLIST=$($(1)_DIR)/7_final.v RESET_DIR=build/dft_$(2)/reset || status=1; \
+	$$(MAKE) port-skew SKEW_DB=$($(1)_DIR)/7_final.odb SKEW_DIR=build/dft_$(2)/skew || status=1; \
+	$$(MAKE) vt-share VT_DEF=$($(1)_DIR)/7_final.def NETLIST=$($(1)_NETLIST) || status=1; \
+	$$(MAKE) check-floorplan FLOORPLAN_DB=$($(1)_DIR)/7_final.odb || status=1; \
+	$$(MAKE) hold-buffers HOLD_DB=$($(1)_DIR)/7_final.odb HOLD_DIR=build/dft_$(2)/hold HOLD_LIMIT=$(BASE_HOLD_BUDGET) || status=1; \
+	$$(MAKE) hold-slack HOLD_DB=$($(1)_DIR)/7_final.odb HOLD_DIR=build/dft_$(2)/hold || status=1; \
+	$$(MAKE) macro-leads HOLD_DB=$($(1)_DIR)/7_final.odb LEADS_DIR=build/dft_$(2)/leads LEADS_CORNERS=FF \
+	  MACRO_HOLD_LIMIT=$(BASE_MACRO_HOLD_LIMIT) || status=1; \
+	$$(MAKE) macro-leads HOLD_DB=$($(1)_DIR)/7_final.odb LEADS_DIR=build/dft_$(2)/leads LEADS_CORNERS=SS || status=1; \
+	$$(MAKE) spares SPARE_DB=$($(1)_DIR)/7_final.odb SPARE_DIR=build/dft_$(2)/spares || status=1; \
+	$$(MAKE) spares SPARE_DB=$($(1)_DIR)/7_final.odb SPARE_DIR=build/dft_$(2)/spares_taken \
+	  SPARE_TAKEN_UNIT='$(BASE_TAKEN_UNIT)' SPARE_TAKEN_COUNT=$(BASE_TAKEN_COUNT) || status=1; \
+	$$(MAKE) power-groups POWER_SIGNOFF_DIR=build/signoff/$(TOP)_$(2) POWER_BUDGET=$(BASE_POWER_BUDGET) || status=1; \
+	exit $$$$status
 
-# The banned-cell count must fail on a placed netlist of revision B with one of its flops made a banned one.
-b-bad-inputs: CASES_DIR := $(B_DIR)/cases
-b-bad-inputs: $(B_DIR)/netlists/4_place.v $(KIT_UPDATE_DIR)/banned_cells.txt
-	@mkdir -p $(CASES_DIR)
-	@sed -f tests/cases/b_flop_banned.sed $(B_DIR)/netlists/4_place.v > $(CASES_DIR)/b_flop_banned.v
-	@! cmp -s $(B_DIR)/netlists/4_place.v $(CASES_DIR)/b_flop_banned.v
-	$(call must_fail,b-banned-cells-one BANNED_ONE=$(CASES_DIR)/b_flop_banned.v,b_flop_banned,^BANNED CELLS FAIL)
+# hand-off views with the raised extraction, and the spare map
+$(eval $(call handoff_views,$(VIEW_DIR)/$(2),$($(1)_DIR)/7_final.odb,$($(1)_DIR)/7_final.gds,$($(1)_DIR)/7_final.v,$(KIT_UPDATE_DIR)/rcx_patterns.rules))
+$(eval $(call spare_map,$(VIEW_DIR)/$(2),$($(1)_DIR)/7_final.odb))
 
-.PHONY: b-banned-cells-one
-b-banned-cells-one:
-	$(TCLSH) scripts/banned_cells.tcl $(BANNED_ONE) $(KIT_UPDATE_DIR)/banned_cells.txt
+# picture of the SRAM group taps with their clock nets, and the spare clusters
+$($(1)_DIR)/$(TOP)_$(2).png: $($(1)_DIR)/7_final.def $(BASE_SCRIPT_DIR)/picture.tcl
+	PICTURE_DEF=$$< PICTURE_FILE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
+	  $(BASE_SCRIPT_DIR)/picture.tcl > $($(1)_DIR)/picture.log 2>&1 || { tail -n 20 $($(1)_DIR)/picture.log; exit 1; }
+	@grep '^Base-layer picture' $($(1)_DIR)/picture.log
 
-# hand-off views of revision B, with the raised extraction
-$(eval $(call handoff_views,$(VIEW_DIR)/b,$(B_DIR)/7_final.odb,$(B_DIR)/7_final.gds,$(B_DIR)/7_final.v,$(KIT_UPDATE_DIR)/rcx_patterns.rules))
+$(2)-picture: $($(1)_DIR)/$(TOP)_$(2).png
+endef
 
-# picture of revision B: the SRAM group taps with their clock nets, and the spare clusters
-B_PICTURE := $(B_DIR)/osuna_pme_b.png
+# Revision B, from the settle floor's patched RTL: the base layers of release 2.1, whose DEF the expander top
+# keeps the abstract of
+B_DIR := build/$(TOP)_b
+B_NETLIST := $(B_DIR)/1_synth.v
+B_SOURCES := $(FLOOR_SOURCES)
+B_RTL_FILES := $(FLOOR_RTL_FILES)
+B_SIGNOFF_CONFIG := signoff/$(TOP)_b.toml
 
-$(B_PICTURE): $(B_DIR)/7_final.def $(B_SCRIPT_DIR)/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit \
-	  $(B_SCRIPT_DIR)/picture.tcl > $(B_DIR)/picture.log 2>&1 || { tail -n 20 $(B_DIR)/picture.log; exit 1; }
-	@grep '^Revision B picture' $(B_DIR)/picture.log
-
-.PHONY: b-picture
-b-picture: $(B_PICTURE)
+$(eval $(call base_layer_build,B,b))

@@ -1,0 +1,105 @@
+{
+  "top": "osuna_pme",
+  "files": [
+    "build/fixes/rtl/pme_clock_gate.sv",
+    "build/fixes/rtl/pme_sync.sv",
+    "build/fixes/rtl/pme_reset_sync.sv",
+    "build/fixes/rtl/pme_copy_ram.sv",
+    "build/fixes/rtl/pme_queue_ram.sv",
+    "build/fixes/rtl/pme_meta_ram.sv",
+    "build/fixes/rtl/pme_bitmap_ram.sv",
+    "build/fixes/rtl/pme_feedthrough.sv",
+    "build/fixes/rtl/pme_snoop_match.sv",
+    "build/fixes/rtl/pme_bitmap.sv",
+    "build/fixes/rtl/pme_slots.sv",
+    "build/fixes/rtl/pme_quiesce.sv",
+    "build/fixes/rtl/pme_copy_pick.sv",
+    "build/fixes/rtl/pme_copy.sv",
+    "build/fixes/rtl/pme_queue.sv",
+    "build/fixes/rtl/pme_regs.sv",
+    "build/fixes/rtl/pme_lite_port.sv",
+    "build/fixes/rtl/osuna_pme.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "lite_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "osuna_pme_tb",
+    "files": [
+      "build/fixes/tb/pme_tb_common_pkg.sv",
+      "build/fixes/tb/pme_memory_pkg.sv",
+      "build/fixes/tb/pme_model_pkg.sv",
+      "build/fixes/tb/pme_fabric_pkg.sv",
+      "build/fixes/tb/pme_snoop_pkg.sv",
+      "build/fixes/tb/pme_remap_pkg.sv",
+      "build/fixes/tb/pme_lite_pkg.sv",
+      "build/fixes/tb/pme_feedthrough_pkg.sv",
+      "build/fixes/tb/pme_sequences.sv",
+      "build/fixes/tb/osuna_pme_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=late_commit",
+      "+test=late_commit +seed=2",
+      "+test=interleave,errors",
+      "+test=interleave,errors +seed=2",
+      "+test=converge",
+      "+test=resets,lite_reset",
+      "+test=resets +seed=2",
+      "+test=registers,settle_floor,floor_write,floor_steps",
+      "+test=backpressure",
+      "+test=long_latency",
+      "+test=dependent"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/fixes/tb/pme_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_line",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Live Migration of FPGA Applications"
+    ]
+  }
+}
