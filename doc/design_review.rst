@@ -360,3 +360,80 @@ before its RTL patch was fixed, with cases worked through the new section.
      - The bound holds for writes of 9 to 512. Above 512 the floor is 512, and SETTLE covers longer commit
        times.
      - The bench's floor_steps test: writes of 512, 513 and 65,535 with the floor read back.
+
+Revision C (release 3.0)
+------------------------
+
+Three faults of the RTL, each with a failing case, were found after release 2.1, in the sources of every
+release. Their fixes (OSUNA-PME plan, Revision C) change the slot table, the scheduler and the AXI4-Lite
+slave, so the fixed plan and interface were then reviewed in the same way, by a reviewer with no part in
+them, which gave G4 to G6. Other cases of that review concern behaviour that the fixes did not change
+(THRESHOLD under 2, the AXI4-Lite responses in a lite reset) and are listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - D1 = {P, F1 to F2} and D2 = {P, F2 to F1} are queued, and D2 waits behind D1. A read of D1's line 3
+       answers SLVERR, so D1 aborts and P stays mapped to F1. D1's slot frees with its record, the walk
+       assigns D2, and D2 copies F2, written only up to line 2, over F1 and remaps P there: 61 of P's lines
+       are lost. With D2 = {Q, F3 to F1} all 64 lines of F1 are overwritten.
+     - high
+     - The slot of an aborted page is kept after its record until every descriptor pushed before the
+       record has left the queue. A head that overlaps a kept slot is skipped with a record of its own
+       (aborted, code 00), and its slot is kept in the same way (plan, Descriptor order; interface,
+       Descriptors and slots).
+     - The bench's abort_dependent test: both forms, a skip behind a skip, and a retry after the record.
+   * - G2
+     - A read of COMPLETE is presented and ARREADY rises. The master resets with its link and drops
+       ARVALID before the next lite edge, so no transfer takes place, but the slave treats that edge as
+       the handshake and pops the record. A write of DESC_PUSH cut the same way queues a descriptor that
+       software never pushed.
+     - high
+     - The slave takes a transfer at the edge after READY only if ARVALID, or AWVALID and WVALID, is still
+       high there, and otherwise goes back to idle with nothing sent to the core (plan, AXI4-Lite).
+     - The bench's lite_unhandshaken test, for a read and for a write.
+   * - G3
+     - With THRESHOLD 4, ROUND_LIMIT 4 and every slot busy, a final copy with no line takes over a round
+       in the cycle after one of its reads and ends at once. The round is prepared again through the
+       next-round stage, about eight cycles, and its next line issues 12 cycles after the last. Such gaps
+       cost up to 4.0014 cycles a line with read and write latencies of 40 to 200 cycles, and 4.005 with
+       about 500.
+     - medium
+     - An empty final copy never takes the engine. A final copy takes over a round by exchange, the rest
+       of the round's row going back to the next-round stage, so that the round resumes without a row
+       read. A final copy is prepared only where it can take over the round issuing, and otherwise lets
+       one round start ahead of it (plan, Scheduler and hold rate).
+     - The bench's short-final-copy rate test, judged unrounded at 4.0 cycles a line over a window that
+       holds final copies of no, one and two lines.
+   * - G4
+     - The fixes of G1 keep slots. Every slot aborts in an error storm, or a chain of 44 moves, each into
+       the frame that the one before leaves, is skipped after the first aborts, while descriptors stay
+       queued behind. Every slot is then kept, each until a descriptor behind the head leaves, and the head
+       needs a free slot: the queue stops until a core reset.
+     - high
+     - With no slot free and none in use for three cycles, every kept slot frees and each descriptor then
+       queued is skipped, which covers what the kept slots were for (plan, Descriptor order).
+     - Not covered by a bench test: the bench's kept-slot cases leave slots free. Listed in the README.
+   * - G5
+     - The four-line flag of G3 is set at the row swap. A round of six lines is taken over by a one-line
+       final copy and resumes with two to go. An empty final copy, ready meanwhile, is prepared behind it
+       and misses it, and the round after is prepared only then: about two issue cycles are lost.
+     - low
+     - None in this revision: the case needs a final copy to become ready during a takeover, and the
+       bench's sustained windows show no gap. The plan states the limit (Scheduler and hold rate).
+     - The bench's short-final-copy rate test, which would show the loss in its window.
+   * - G6
+     - Slot K is kept for {Q, F3 to F4} and B = {P, F1 to F2} runs. The head H = {P, F2 to F3} overlaps
+       both, and a skip that does not wait for B writes H's record (aborted, 00, P) ahead of B's own, so
+       software that matches a page's records in push order takes F2 for free.
+     - medium
+     - A head that overlaps a kept slot and a busy one waits for the busy slot first (plan, Descriptor
+       order).
+     - Not covered by a bench test of its own.

@@ -225,8 +225,9 @@ The completion record shows the abort and the response code. It is written once 
 passed since the error response and every line of the page has left the engine, that is, every read has
 returned and every returned line has been written or dropped in its turn on the write channel. Behind a
 long write queue this can take over a thousand cycles, and COMPLETE holds no record of the page until
-then. The slot stays allocated until the record enters the completion FIFO, so a new descriptor that
-takes the slot afterwards sees none of the old page's responses.
+then. The slot stays allocated at least until the record enters the completion FIFO
+(`Descriptors and slots`_), so a new descriptor that takes the slot afterwards sees none of the old page's
+responses.
 
 AXI4-Lite registers
 -------------------
@@ -326,7 +327,7 @@ fields read 0 and ignore writes. Addresses are byte addresses and bits 1:0 are i
      - COMPLETE
      - RO, read pops
      - 0
-     - [31] valid, [30] aborted, [29:28] response code of the abort (00 for a page that was remapped), [27:0] host page tag
+     - [31] valid, [30] aborted, [29:28] response code of the abort (00 for a page that was remapped or skipped), [27:0] host page tag
    * - 0x048
      - PAGES_DONE
      - RO
@@ -336,7 +337,7 @@ fields read 0 and ignore writes. Addresses are byte addresses and bits 1:0 are i
      - PAGES_ABORTED
      - RO
      - 0
-     - pages aborted since reset, wraps
+     - pages aborted or skipped since reset, wraps
    * - 0x050
      - IRQ_STATUS
      - RO, W1C
@@ -368,14 +369,37 @@ Dependent descriptors run in push order. The head waits, and holds back every de
 any slot that is not free holds the same host page, or a source or destination frame equal to the head's
 source or destination frame. So a page moved from F1 to F2 and then back to F1 makes two migrations one
 after the other, and a page moved into a frame that another page is leaving waits until that page has
-finished. A slot is free again once its completion record has entered the completion FIFO. The check takes
-one slot a cycle, so two assignments are at least SLOTS + 4 cycles apart.
+finished. A slot is free again once its completion record has entered the completion FIFO, except after an
+abort (below). The check takes one slot a cycle, so two assignments are at least SLOTS + 4 cycles apart.
+
+A descriptor that depends on a page that aborted is skipped, because the page still lives in its source
+frame. The slot of an aborted page stays taken after its record has entered the completion FIFO, and keeps
+its page and frames for the check, until every descriptor pushed before that record entered has left the
+queue. A head that has the same page as such a slot, or a source or destination frame equal to one of its
+frames, is skipped once no busy slot holds it back, so that the records of one page keep their push order.
+A skipped descriptor takes a free slot as an assignment does, never goes live, issues no AXI4 transfer and
+no remap, and writes a completion record of its own with the aborted bit set and response code 00. Its slot
+then stays taken in the same way, so the descriptors that depend on a skipped one are skipped too. A
+descriptor pushed after the record of an aborted or skipped descriptor has entered the FIFO is never skipped
+because of that descriptor, so a move can be pushed again once the records of the earlier descriptors that
+it overlaps have been read. QUEUE_STATUS[31:24] counts a slot from its assignment to its record, so a slot
+that stays taken this way is not counted there.
+
+If the head waits while no slot is free and every slot that is not free stays taken this way, no slot could
+free before the head leaves. The slots that stay taken then free at once, and every descriptor queued at
+that moment is skipped in turn, whatever it overlaps. This happens only when SLOTS pages have aborted or
+been skipped with descriptors queued behind them.
+
+For example, D1 = {P, F1 to F2} and D2 = {P, F2 to F1} are queued in that order. An error response in D1's
+first pass ends D1 with the record (aborted, SLVERR, P). D2 is still queued when that record enters the
+FIFO, so it is skipped with the record (aborted, 00, P), and P stays in F1 with its data. A descriptor
+D3 = {Q, F3 to F1} in place of D2 is skipped in the same way, and Q stays in F3.
 
 Completion records
 ~~~~~~~~~~~~~~~~~~
 
-Each page ends with one record in a completion FIFO of 8 records: after its remap handshake, or after its
-abort. A read of COMPLETE returns the oldest record and removes it. It reads 0 when the FIFO is empty.
+Each page ends with one record in a completion FIFO of 8 records: after its remap handshake, after its
+abort, or when it is skipped (`Descriptors and slots`_). A read of COMPLETE returns the oldest record and removes it. It reads 0 when the FIFO is empty.
 When the FIFO is full, a finished page keeps its slot until there is room, and other pages go on.
 Records that wait for room enter the FIFO in a free order. A record whose read response is lost to an
 AXI4-Lite reset is lost.
@@ -396,7 +420,10 @@ Each page goes through the following, with up to SLOTS pages in slots at once:
    handshake.
 
 The engine copies one page's round at a time: final copies of held pages first, then the page that has
-waited longest past its round barrier. With the engine free, a page's first pass takes 256 cycles.
+waited longest past its round barrier. A final copy can let one more round start ahead of it, where the
+round issuing had fewer than four lines when it started and another round waits. A final copy with no line
+to copy takes no turn of the engine. With the engine free, a page's first pass
+takes 256 cycles.
 
 At the remap handshake, each line of the destination holds the data of the last host write to that line
 that was accepted before the hold began, or the source's data where there was none, with its poison.

@@ -112,6 +112,30 @@ without a conflict. Only an assignment can make a free slot busy, and an assignm
 a sweep never misses a slot. Assignments are therefore at least SLOTS cycles apart, far less than the 256
 cycles that each page takes in the engine.
 
+An aborted page is still mapped to its source frame, and its destination holds only the lines copied
+before the error, so a descriptor queued behind it that names the same page or one of its frames must not
+run, and software must learn that it did not (design review G1). The rule is given in OSUNA-PME interface,
+Descriptors and slots. When the record of an aborted page enters the completion FIFO while descriptors
+pushed before it are still queued, its slot goes to a kept state instead of freeing. A kept slot is not
+live, but the walk still compares its page and frames with the head. A head that overlaps a kept slot is
+skipped: it takes the lowest free slot as an assignment does, but the slot goes straight to the finished
+state with the aborted bit set and response code 00, so the page never goes live and no line is read. Its
+slot is then kept in the same way, so skips chain.
+
+A kept slot frees when the last descriptor pushed before its record has left the queue. The slot table
+counts the descriptors that leave the queue, modulo 128, and a kept slot stores the position of that last
+descriptor in its deadline field, which it no longer needs. The scan sets the slot's expired flag once
+that descriptor is at the head, and the slot frees in the cycle in which the head is assigned or skipped.
+Assignments are at least SLOTS cycles apart and the scan passes each slot every six cycles, so the flag is
+always set in time, and a descriptor pushed after the record never meets the kept slot. Where that
+descriptor is already the head when the record enters, the flag is set with the record.
+
+A head that overlaps both a kept slot and a busy one waits for the busy slot first, so that a page's
+records keep their push order (design review G6). Kept slots take slots that assignments need, and with every slot kept no
+slot can free, since each waits for a descriptor behind the head (design review G4). The table detects
+that state, no free slot and none in use for three cycles, frees every kept slot and skips each descriptor
+queued at that moment, which is what the kept slots were for.
+
 Settle interval and the fabric
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -325,12 +349,34 @@ Every page takes at least 256 cycles, so HOLDS = 4 covers any hold up to 1,024 c
 read plus write latency that the copy buffer covers, plus a short SETTLE. Each context costs about 90 flops
 and a 28-bit compare at each port.
 
-A final copy takes over from a round in progress, which resumes from its next line afterwards. The switch
-is made only in the cycle after a read, while the engine's next read slot is still three cycles away, and
-only where the round keeps at least two lines for its resume, since a resume of one line ends before the
-next round can be prepared. A prepared round is set aside for a final copy only while the current round
-has three lines or more to go. Without these rules the long-latency bench run lost 66 cycles in 40 gaps,
-4.01 cycles a line.
+The next-round stage needs eight cycles from choosing a slot to holding its row: the state check, the
+row read and the three stages of the bitmap read. A row that is swapped in with nothing prepared behind it
+must therefore last two lines, or the engine waits. Re-copy rounds have at least THRESHOLD lines, but a
+final copy may have none, one or two, so final copies follow three rules (design review G3).
+
+A final copy with no line to copy never takes the engine. The bitmap flags an empty row as it loads it,
+and the stage reports the final copy done to its hold context and goes on to the next round.
+
+A final copy takes over a round by exchange. In the cycle after a read, or once the engine has stalled,
+the final copy's row goes to the scanner, and the rest of the round's row goes back into the stage with
+the round's slot, parity and next line. When the final copy ends, the round is swapped back in at once,
+without a new row read. An error reported for the round's slot while it waits in the stage drops the row,
+as for any round that the stage holds. The round must have two lines to go, so that the stage can prepare the round after
+it while it resumes. For example, a round issues line 10 at cycle 1,000 and a one-line final copy is
+ready. The final copy's line issues at 1,004 and the round's line 11 at 1,008.
+
+A final copy is prepared only where it can take over the round issuing once it is ready: where that round
+had at least four lines at its row swap (the bitmap flags this as it loads the row), where the engine is
+idle, or where no other round waits. Otherwise the stage prepares the next round first and the final copy
+takes that round over, and a final copy passed over once is prepared next. A prepared round is set aside
+for a final copy only while the round issuing is not a final copy and has four lines to go, and only such
+a round goes to the resume FIFO. Final copies therefore wait for at most one short round, and holds grow
+by that wait (the workload run's mean hold is 867 cycles, and its longest 2,226).
+
+The four-line flag is set at the row swap, so a round that resumes after a takeover with fewer lines still
+counts as long. A final copy prepared behind it can then miss it, and the engine can lose up to two issue
+cycles while the round after is prepared (design review G5). Re-copy rounds of one line, with THRESHOLD
+under 2, leave the engine waiting in the same way, as they did before these rules.
 
 Holding several pages does not lower the snoop rate further. At the sustained rate some page is held
 in most cycles even with one context (the design review's R4 found the same), so the ports are in checked
@@ -365,6 +411,11 @@ only the answer to the last toggle. While the lite side is in reset it copies th
 at every edge, so after the release the two toggles match, no command is pending and the response flops
 are not read until the next command has overwritten them. The first transfer after the release is taken
 as on every port (OSUNA-PME interface, Resets).
+
+The handshake is the lite edge that ends the cycle in which READY is high, and the slave takes the
+transfer there only if ARVALID, or AWVALID and WVALID for a write, is still high. A master that resets with
+its link can drop VALID after READY has risen, and the slave then goes back to idle with no command sent to
+the core (design review G2).
 
 Every lite_clk port is driven and captured by lite_clk flops only, irq included (design review R9). An irq
 launched by a core flop at 0.909 ns would have to meet the 910 ps output delay before the lite edge at
@@ -1027,9 +1078,10 @@ Releases 1.0 to 1.3 share the frozen layout's base layers, which the kit update 
 by ECO. Revision B is a new base-layer build of release 1.3's function: the settle floor's patched RTL and
 testbench, with the floor register as a real flop. It takes the kit update natively, builds the macros'
 clock taps before the tree, and spreads the spares for a change at the register unit. Its configuration is
-signoff/osuna_pme_b.toml and its layout is built in build/osuna_pme_b by revb/revb.mk. The frozen, ECO and
-metal-only layouts stay in ``make signoff`` and must rebuild byte for byte (``make released-layouts``
-compares their DEFs with runs 17 and 20).
+signoff/osuna_pme_b.toml and its layout is built in build/osuna_pme_b by the template in revb/revb.mk.
+Its layout is still built, as the start that revision C keeps the abstract of, and must rebuild byte for
+byte (``make released-layouts``). ``make signoff`` no longer builds the frozen, ECO and metal-only
+layouts. They rebuild, with their sign-off, in a checkout of commit 0cf0797.
 
 The stages are the frozen layout's scripts, run with the revision's settings (revb/settings.tcl), except
 the clock stage (revb/cts.tcl) and a last hold stage (revb/hold_eco.tcl). Outline, pins, pin order, macro places and power grid come from the same
@@ -1317,6 +1369,41 @@ The workload does not write SETTLE_MIN, so its floor is 8 on revision B and on r
 power bounds measure the change itself (review case F3). The cost of a 100-cycle commit time with the floor
 written 100 is measured apart by the bench. Revision B's two power misses lie in its base layers, which no
 metal change reaches, and they stay listed on revision B.
+
+Revision C
+----------
+
+Revision C is a new base-layer build of release 2.1's function, the floor steps, with the fixes of three
+faults that the RTL of every earlier release has. A descriptor that depends on a page that aborted is
+skipped (`Descriptor order`_), the AXI4-Lite slave takes a transfer only on a handshake (`Clocks, resets and
+modes`_), and a final copy of any length costs the copy engine no issue cycle (`Scheduler and hold rate`_).
+The fixes add a slot state, a count of the descriptors that leave the queue, new terms in the next-round
+stage and the bitmap's prepared row, spread over the slot table, so no metal-only change on revision B's
+spares could carry them. They are a third RTL patch (eco/fixes_rtl.patch) and a testbench patch
+(eco/fixes_tb.patch), applied after the settle floor's and the floor steps' (eco/sources.mk, design file
+eco/fixes.json).
+
+The layout is built in build/osuna_pme_c by revision B's flow and settings (the template in revb/revb.mk,
+instanced in revc/revc.mk), with the same taps, spares and bounds. Outline, pins, pin order, macro places and
+power grid come from the same scripts, and sign-off holds ports, pins, pin order and outline against
+revision B's DEF (signoff/osuna_pme_c.toml), so the expander top keeps release 2.1's abstract. The netlist,
+the clock tree and every mask change.
+
+The last hold stage pads hold at FF against OpenROAD's extraction of the finished layout
+(revc/reference_spef.tcl), the extraction that sign-off runs. On this flow's first layout of the floor
+steps' RTL the router's own extraction read the AXI4-Lite inputs 4.1 ps better than sign-off (+8.9 against
++4.8 ps), and padding against OpenROAD's parasitics gave +7.2 ps as sign-off reads it (run 28). Revision B
+keeps the stage as released, so that it rebuilds byte for byte.
+
+The slot table reads the counted slot's state and round in the cycle in which the bitmap delivers a
+count, and the result pushes the slot into the round FIFO across the table. The bitmap therefore gives the
+counted slot decoded as well, one flop a slot, loaded from the same stage as the slot number, so that no
+decode of the number lies on that path.
+
+Revision C's targets are revision B's, beside every locked limit: setup at SS at least +30 ps and hold at
+FF at least +6 ps with the raised capacitance, TT workload power at most 92.39 mW and clock network power at
+most 4.966 mW, at most 1,750 hold cells and 40 on SRAM inputs, and a spare reach of 25 um with the 8
+clusters nearest the register unit taken.
 
 Protocol model
 --------------

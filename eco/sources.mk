@@ -1,5 +1,5 @@
-# Patched copies of rtl/ and tb/ for the base-layer builds: the settle floor's for revision B, and revision C's,
-# which take the settle floor's, the floor steps' and the fixes' patches in that order
+# Patched copies of rtl/ and tb/: the settle floor's for revision B, the floor steps' for the fixes' new tests,
+# and revision C's, which take the settle floor's, the floor steps' and the fixes' patches in that order
 
 # patched copies
 # Copies of rtl/ and tb/ in a folder with patches applied in order: folder, design file, the copies that it
@@ -41,6 +41,20 @@ $(FLOOR_DIR)/inputs.sha: $(wildcard rtl/* tb/*) $(FLOOR_PATCHES) $(FLOOR_DESIGN)
 $(FLOOR_SOURCES): $(FLOOR_DIR)/inputs.sha
 	$(call patched_copies,$(FLOOR_DIR),$(FLOOR_DESIGN),$(FLOOR_RTL_FILES) $(FLOOR_BENCH_FILES),$(FLOOR_PATCHES))
 
+# floor steps, release 2.1's function, on which the fixes' new tests are seen to fail
+STEPS_DIR := build/floor_steps
+STEPS_DESIGN := eco/floor_steps.json
+STEPS_PATCHES := $(wordlist 1,4,$(SOURCE_PATCHES))
+STEPS_RTL_FILES := $(shell jq -r '.files[]' $(STEPS_DESIGN))
+STEPS_BENCH_FILES := $(shell jq -r '.bench.files[]' $(STEPS_DESIGN))
+STEPS_SOURCES := $(STEPS_DIR)/sources.sha
+
+$(STEPS_DIR)/inputs.sha: $(wildcard rtl/* tb/*) $(STEPS_PATCHES) $(STEPS_DESIGN) FORCE
+	$(call content_stamp,)
+
+$(STEPS_SOURCES): $(STEPS_DIR)/inputs.sha
+	$(call patched_copies,$(STEPS_DIR),$(STEPS_DESIGN),$(STEPS_RTL_FILES) $(STEPS_BENCH_FILES),$(STEPS_PATCHES))
+
 # fixes, revision C's function
 FIXES_DIR := build/fixes
 FIXES_DESIGN := eco/fixes.json
@@ -55,6 +69,7 @@ $(FIXES_DIR)/inputs.sha: $(wildcard rtl/* tb/*) $(FIXES_PATCHES) $(FIXES_DESIGN)
 $(FIXES_SOURCES): $(FIXES_DIR)/inputs.sha
 	$(call patched_copies,$(FIXES_DIR),$(FIXES_DESIGN),$(FIXES_RTL_FILES) $(FIXES_BENCH_FILES),$(FIXES_PATCHES))
 
-.PHONY: floor-sources fixes-sources
+.PHONY: floor-sources steps-sources fixes-sources
 floor-sources: $(FLOOR_SOURCES)
+steps-sources: $(STEPS_SOURCES)
 fixes-sources: $(FIXES_SOURCES)
