@@ -91,6 +91,7 @@ endef
 include eco/sources.mk
 include revb/revb.mk
 include revc/revc.mk
+include eco/fixes_bench.mk
 
 # hand-off views of the layout that goes to the expander top
 .PHONY: handoff

@@ -66,10 +66,10 @@
       "+test=workload",
       "+test=late_commit",
       "+test=late_commit +seed=2",
-      "+test=interleave,errors",
-      "+test=interleave,errors +seed=2",
-      "+test=converge",
-      "+test=resets,lite_reset",
+      "+test=interleave,errors,abort_dependent",
+      "+test=interleave,errors,abort_dependent +seed=2",
+      "+test=converge,short_final_rate",
+      "+test=resets,lite_reset,lite_unhandshaken",
       "+test=resets +seed=2",
       "+test=registers,settle_floor,floor_write,floor_steps",
       "+test=backpressure",
