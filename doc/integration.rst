@@ -3,21 +3,19 @@ OSUNA-PME integration notes
 
 These notes are for the expander top that places osuna_pme. The block is one flat macro of 216.162 x
 145.530 um with its supply pins on M9 and its signal pins on M4 (west and east edges) and M5 (north and
-south edges). Five databases are handed over: the frozen layout, the ECO layout that takes the kit update,
-the metal-only layout of release 1.3, which adds the settle floor to the ECO layout by its wires alone,
-revision B of release 2.0, a new base-layer build of the metal-only layout's function, and the floor steps
-of release 2.1 (osuna_pme_b_metal), which give the settle floor steps of 64 cycles on revision B's spares by
-its wires alone. All five have the same outline, pins, pin order, macros and feedthrough stages. The floor
-steps' layout is the one that goes to the expander top. What is seen at the ports and registers is
-specified in OSUNA-PME interface, and the inside is described in OSUNA-PME plan.
+south edges). The database that goes to the expander top is revision C (osuna_pme_c) of release 3.0, a new
+base-layer build of release 2.1's function with the fixes of three RTL faults (OSUNA-PME plan, Revision C).
+What is seen at the ports and registers is specified in OSUNA-PME interface, and the inside is described in
+OSUNA-PME plan. Earlier releases handed over the frozen and ECO layouts, the metal-only layout of release
+1.3, revision B of release 2.0 and the floor steps of release 2.1 (osuna_pme_b_metal), all with the same
+outline, pins, pin order, macros and feedthrough stages.
 
-Against revision B, release 2.1 changes only metal masks: the wires of 95 nets on M1 to M7 and their vias.
-Every cell, fill included, keeps its place and size, so the base layers are revision B's as release 2.0
-handed them over (sign-off holds ports, pins, pin order, outline, clock tree and base layers against
-revision B's DEF). The netlist, the parasitics and the timing views change; no port, pin place, pin order,
-outline or budget changes, and the clock latency is revision B's. Firmware that writes SETTLE_MIN as for
-release 1.3 keeps working and gets a shorter floor (below). Revision B changed for the top the masks, the
-netlist, the parasitics and the timing views, with the clock latency in them.
+Against release 2.1, revision C changes every mask, the netlist, the parasitics and the timing views, with
+the clock latency in them (below). No port, pin place, pin order, outline or budget changes: sign-off holds
+ports, pins, pin order and outline against revision B's DEF, the base layers of release 2.1. Firmware written
+for release 2.1 keeps working, with one addition: a completion record with the aborted bit set and response
+code 00 is a descriptor that was skipped and not carried out, because it depends on a move that aborted
+(`Skipped descriptors`_).
 
 Clocks
 ------
@@ -33,18 +31,20 @@ mean arrival at the registers, as sign-off's clock check measures it on each fin
 1.2, and for the frozen layout the earliest and the latest from the project's port-skew check
 (``make port-skew``). The top's tree should treat the block as a sink with this insertion delay.
 
-==========  ======  ==========================  ==========================  ==========================
-Clock       Corner  Frozen layout (run 17)      ECO layout (run 17)         Revision B (run 24)
-==========  ======  ==========================  ==========================  ==========================
-clk         SS      251.0 ps (230 to 273)       259.0 ps                    268.3 ps
-clk         FF      154.3 ps (139 to 170)       159.3 ps                    164.5 ps
-lite_clk    SS      261.3 ps (259 to 266)       262.8 ps                    274.4 ps
-lite_clk    FF      152.2 ps (151 to 154)       152.9 ps                    158.8 ps
-==========  ======  ==========================  ==========================  ==========================
+==========  ======  ========================  ====================  ====================  ====================
+Clock       Corner  Frozen layout (run 17)    ECO layout (run 17)   Revision B (run 24)   Revision C (run 29)
+==========  ======  ========================  ====================  ====================  ====================
+clk         SS      251.0 ps (230 to 273)     259.0 ps              268.3 ps              283.0 ps
+clk         FF      154.3 ps (139 to 170)     159.3 ps              164.5 ps              173.3 ps
+lite_clk    SS      261.3 ps (259 to 266)     262.8 ps              274.4 ps              294.8 ps
+lite_clk    FF      152.2 ps (151 to 154)     152.9 ps              158.8 ps              171.1 ps
+==========  ======  ========================  ====================  ====================  ====================
 
 Revision B's tree is its own, so a top balanced to release 1.3's views must take revision B's new latency
 from its views: clk arrives 9.2 ps later at SS and 5.2 ps later at FF than in the ECO and metal-only
-layouts. Its SRAM clocks lead the registers that drive them (56 to 97 ps at SS), inside the block.
+layouts. Revision C's tree is its own again, and clk arrives 14.7 ps later at SS and 8.8 ps later at FF than
+in revision B and the floor steps' layout (run 29), so a top balanced to release 2.1 must take revision C's
+latency from its views. Its SRAM clocks lead the registers that drive them (56 to 97 ps at SS), inside the block.
 
 The metal-only layout keeps the ECO layout's clock tree (sign-off's frozen check, run 21), and its clock
 check gives the same means within 0.1 ps (clk 259.1 ps at SS and 159.3 ps at FF).
@@ -96,6 +96,20 @@ In the frozen and ECO layouts of release 1.2, SETTLE_MIN is read-only and reads 
 must guarantee that the fabric commits every host write within 8 ``clk`` cycles, or software must program
 SETTLE above the fabric's commit time.
 
+Skipped descriptors
+-------------------
+
+When a move aborts on an error response, the page stays in its source frame and is not remapped. Revision C
+then skips every descriptor queued before the abort's record that has the same page or shares a source or
+destination frame with it, and every descriptor that depends in the same way on a skipped one (OSUNA-PME
+interface, Descriptors and slots). A skipped descriptor copies nothing, sends no remap and ends with its own
+completion record (valid, aborted, response code 00, its page tag), counted in PAGES_ABORTED. Software reads
+it as a move that did not happen, so the page is where it was before that descriptor, and may push the move
+again once it has read the records of the earlier descriptors that the move overlaps. If every slot ends up
+held by aborted or skipped pages with descriptors still queued, the block skips every descriptor then queued
+rather than stop. Earlier releases ran such descriptors, which could overwrite the frame in which the page
+still lived.
+
 Port timing
 -----------
 
@@ -118,19 +132,19 @@ Ports             Clock            Input and output delay (max)
 An input port whose minimum delay of 0 needs more hold time has one hold cell of its own behind its port
 buffer (two or more on a few ports), so the top can drive the pins straight from its registers. The table
 gives the worst hold slack at the inputs of each group, at the fast corner with 5% OCV and 8 ps of
-uncertainty, from the project's hold report (``make hold-slack``) on the databases of run 17 and on
-revision B (run 24), timed on the flow's own extraction.
+uncertainty, from the project's hold report (``make hold-slack``) on the databases of run 17, on
+revision B (run 24) and on revision C (run 29), timed on the flow's own extraction.
 
-==============  ==============  ==============  ==============
-Inputs          Frozen layout   ECO layout      Revision B
-==============  ==============  ==============  ==============
-``ft_in``       +11.8 ps        +11.1 ps        +8.0 ps
-``m_axi_*``     +11.4 ps        +10.6 ps        +7.1 ps
-``snoop*``      +11.8 ps        +11.6 ps        +9.2 ps
-``remap_*``     +48.9 ps        +51.0 ps        +75.9 ps
-``s_axil_*``    +6.6 ps         +6.7 ps         +8.2 ps
-``scan_*``      +14.7 ps        +15.6 ps        +12.4 ps
-==============  ==============  ==============  ==============
+==============  ==============  ==============  ==============  ==============
+Inputs          Frozen layout   ECO layout      Revision B      Revision C
+==============  ==============  ==============  ==============  ==============
+``ft_in``       +11.8 ps        +11.1 ps        +8.0 ps         +6.9 ps
+``m_axi_*``     +11.4 ps        +10.6 ps        +7.1 ps         +7.7 ps
+``snoop*``      +11.8 ps        +11.6 ps        +9.2 ps         +17.9 ps
+``remap_*``     +48.9 ps        +51.0 ps        +75.9 ps        +63.2 ps
+``s_axil_*``    +6.6 ps         +6.7 ps         +8.2 ps         +9.7 ps
+``scan_*``      +14.7 ps        +15.6 ps        +12.4 ps        +11.5 ps
+==============  ==============  ==============  ==============  ==============
 
 Revision B pads its input ports on extracted wires only, to 7 ps at FF, and then once more as sign-off reads
 them, so its inputs keep less hold in hand than the earlier layouts and take 1,660 hold cells in all against
@@ -138,7 +152,9 @@ them, so its inputs keep less hold in hand than the earlier layouts and take 1,6
 
 Sign-off's own timing, on its own extraction, reads the worst input at +6.7 ps on u_lite.cmd_wdata_q[17]
 (an AXI4-Lite write data bit) in the frozen layout and +6.9 ps in the ECO layout. In revision B its worst
-hold is +6.6 ps, between registers of the slot table, and every input reads more. In release 1.1 the
+hold is +6.6 ps, between registers of the slot table, and every input reads more. In revision C it is +7.2
+ps, on a scan path between two of the slot table's frame registers, and every input reads more; its last
+hold stage pads against the extraction that sign-off runs (OSUNA-PME plan, Revision C). In release 1.1 the
 worst input was +5.7 ps in the frozen layout and +5.5 ps in the ECO layout (run 12). Flat timing at the
 top has been measured at 4 to 6 ps worse for hold inside a block than the block alone, so the top should
 keep its own hold margin at these pins. Registers behind each port group share one clock arrival within
@@ -164,7 +180,8 @@ layout and 2.19% on VDD and 1.51% on VSS in the ECO layout (run 17), against the
 all of them. The top's own drop at the block's pins adds to the block's, so the expander's IR budget must
 leave the block this share. If that budget is also 2.5% a rail, measured at the bumps, the top's grid
 down to the block's pins has 0.31% (2.2 mV at 0.7 V) left on VDD and 0.99% on VSS. Revision B draws more
-and drops 2.36% on VDD and 1.51% on VSS (run 24), which leaves the top 0.14% (1.0 mV) on VDD.
+and drops 2.36% on VDD and 1.51% on VSS (run 24), which leaves the top 0.14% (1.0 mV) on VDD. Revision C
+drops 2.40% on VDD and 1.50% on VSS (run 29), which leaves the top 0.10% (0.7 mV) on VDD.
 
 Scan
 ----
@@ -175,7 +192,9 @@ hold the ``clk`` registers, the 100 spare registers among them (924 or 925 each)
 release, and the tester's patterns must be made from the release's own netlist. Every flop is an SDFHx2,
 whose QN output feeds the next scan input, so a chain of odd length inverts and the others do not (in
 release 1.2, chains 6, 8, 9 and 13 have 924 registers and do not invert). In revision B, with 124 spare
-registers, chains 0 to 14 hold 926 or 927 registers, and chains 0, 1, 6, 8, 11 and 14 (927) invert. In scan shift every SRAM is
+registers, chains 0 to 14 hold 926 or 927 registers, and chains 0, 1, 6, 8, 11 and 14 (927) invert. In
+revision C, with 116 spare registers, chains 0 to 14 hold 930 or 931 registers, and the chains of 931
+invert. In scan shift every SRAM is
 held off and every clock gate passes the clock. ``test_mode`` is not used inside the block. The resets'
 synchronizer flops are on the chains, so the tester controls both resets through them. A spare register
 captures 0 in every capture cycle, since its D is tied low.
@@ -188,15 +207,18 @@ The frozen, ECO and metal-only databases hold 50 clusters of spare cells in thei
 layouts within 25 um of a complete cluster. The metal-only layout uses 48 of them and leaves 42 clusters
 complete. Revision B holds 62 clusters, 1,302 cells and 168.1 um2, placed so that every cell stays within
 25 um of a complete cluster also when a change takes the 8 clusters nearest the register unit, as the
-settle floor did (worst reach 22.9 um either way, run 24). Its spare map marks every spare free. Each cluster has two spare scan registers, 17 gates and its own TIEHI and TIELO cells. The gates'
+settle floor did (worst reach 22.9 um either way, run 24). Revision C holds 58 clusters, 1,218 cells and
+157.3 um2, with a worst reach of 22.84 um either way (run 29). Its spare map marks every spare free. Each cluster has two spare scan registers, 17 gates and its own TIEHI and TIELO cells. The gates'
 inputs are tied and their outputs are open. The spare registers are on the scan chains and clocked from
 leaves of the clk tree, with D tied low. ``make spares`` reports the spares of a layout by cell and region,
 their tie nets and the reach, and ``make handoff`` writes the spare map (osuna_pme_spares.txt) of each
 database: every spare instance with its cell, place, cluster, use and the net on each input pin.
 
-A fix found after the masks are made is taken on the ECO database by wires alone. It is written as a
-change list, a text file with one pin move a line, ``INSTANCE/PIN NET`` (``-`` leaves the pin open), and a
-line ``net NAME`` for each net that it adds. For example, the rehearsal of run 18 rebuilt the buffer
+The metal-only stage that this section describes (metal/) made the changes of releases 1.3 and 2.1. It is
+not in the build of release 3.0 and runs in a checkout of commit 0cf0797, so a metal-only change on revision
+C needs its template instanced for revision C's layout first. There, a fix found after the masks are made
+was taken on the ECO database by wires alone. It is written as a change list, a text file with one pin move
+a line, ``INSTANCE/PIN NET`` (``-`` leaves the pin open), and a line ``net NAME`` for each net that it adds. For example, the rehearsal of run 18 rebuilt the buffer
 load_slew8506 of the ECO layout from two spare inverters of cluster 27, 0.47 um away:
 
 ::
@@ -241,10 +263,9 @@ clusters are all complete, so with a change list a miss is printed and fails the
 Views
 -----
 
-``make handoff`` writes the views of the four databases, in build/handoff/frozen, build/handoff/eco,
-build/handoff/metal and build/handoff/b. The views of the metal-only layout and of revision B are timed
-with the raised extraction, like the ECO layout's. The metal-only layout's spare map marks the 48 spares
-that the settle floor uses.
+``make handoff`` writes revision C's views in build/handoff/c, timed with the raised extraction, with its
+spare map, in which every spare is free. The views of the earlier databases are written by ``make handoff``
+in a checkout of their release's commit.
 
 ============================  ==========================================================================
 View                          Contents

@@ -307,3 +307,28 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck; 0 from the router
      - 16,957, 17,143, 17,143, 17,340 and 17,340
      - `27_release_2_1_signoff.rst`
+   * - 28
+     - ff85588 to b5c6342
+     - revision C's flow: the floor steps' RTL on it (hold +4.8 ps at sign-off, padded to +7.2 against
+       OpenROAD's extraction), then the fixed RTL (43 clock gates lost and restored, the route gate missed by
+       0.01 ps on the count path and met with the decoded slot), the review's escape; sign-off of slack,
+       clocks and power on four layouts
+     - +34.4, +35.7, +36.5 and +56.7 (sign-off, SS)
+     - 0
+     - +4.8, +7.2, +7.1 and +7.2 (sign-off, FF)
+     - 0 over physical tracks
+     - not run (judged in run 29)
+     - 17,550 (59%, the last layout)
+     - `28_revision_c_flow.rst`
+   * - 29
+     - b5c6342
+     - make signoff of release 3.0 from a clean checkout: revision B byte for byte, revision C judged with
+       --record, SIGNOFF OPEN on its two listed power goals, own checks passing but the remap port skew and
+       power by group (listed); CI rehearsal beside it
+     - +56.7 (sign-off)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 17,550 (59%)
+     - `29_release_3_0_signoff.rst`

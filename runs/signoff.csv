@@ -65,6 +65,28 @@ osuna_pme_b_metal,setup_slack_ns,0.048327
 osuna_pme_b_metal,synth_cells,45903
 osuna_pme_b_metal,timed_endpoints,61226
 osuna_pme_b_metal,wire_length_um,591539
+osuna_pme_c,bench_cycles,20616
+osuna_pme_c,bench_cycles_per_line,4
+osuna_pme_c,bench_first_pass_cycles,256
+osuna_pme_c,bench_held_pages_max,4
+osuna_pme_c,bench_hold_cycles_max,2226
+osuna_pme_c,bench_hold_cycles_mean,867
+osuna_pme_c,bench_hot_page_rounds_max,3
+osuna_pme_c,bench_interleaved_beats,3586
+osuna_pme_c,bench_snoop_hold_rate,0.5
+osuna_pme_c,cell_area_um2,9796.29
+osuna_pme_c,core_area_um2,29914.2
+osuna_pme_c,die_area_um2,31458.1
+osuna_pme_c,excepted_endpoints,8
+osuna_pme_c,exceptions,6
+osuna_pme_c,hold_slack_ns,0.007168
+osuna_pme_c,max_delays_ns,0.6
+osuna_pme_c,period_ns,0.909
+osuna_pme_c,power_mw,93.506
+osuna_pme_c,setup_slack_ns,0.056673
+osuna_pme_c,synth_cells,47574
+osuna_pme_c,timed_endpoints,61484
+osuna_pme_c,wire_length_um,609220
 osuna_pme_eco,bench_cycles,20392
 osuna_pme_eco,bench_cycles_per_line,4
 osuna_pme_eco,bench_first_pass_cycles,256
