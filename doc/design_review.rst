@@ -420,7 +420,8 @@ them, which gave G4 to G6. Other cases of that review concern behaviour that the
      - high
      - With no slot free and none in use for three cycles, every kept slot frees and each descriptor then
        queued is skipped, which covers what the kept slots were for (plan, Descriptor order).
-     - Not covered by a bench test: the bench's kept-slot cases leave slots free. Listed in the README.
+     - The bench's abort_dependent test, case every_slot_kept: 43 pages abort with six descriptors queued
+       behind, all six are skipped, and moves pushed afterwards are remapped.
    * - G5
      - The four-line flag of G3 is set at the row swap. A round of six lines is taken over by a one-line
        final copy and resumes with two to go. An empty final copy, ready meanwhile, is prepared behind it
@@ -436,4 +437,5 @@ them, which gave G4 to G6. Other cases of that review concern behaviour that the
      - medium
      - A head that overlaps a kept slot and a busy one waits for the busy slot first (plan, Descriptor
        order).
-     - Not covered by a bench test of its own.
+     - The bench's abort_dependent test, case kept_deep: the skip record of a head that overlaps a kept and
+       a busy slot comes after the busy page's record.
