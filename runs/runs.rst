@@ -332,3 +332,14 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck; 0 from the router
      - 17,550 (59%)
      - `29_release_3_0_signoff.rst`
+   * - 30
+     - cdb8f53 (bench), b5c6342 (release run)
+     - better tests for mutants 20, 21 and 91 and review cases G4 and G6 (mutants 28 of 30 and 20 of 20);
+       release run of run 29's layouts, SIGNOFF FAIL on the two listed power goals; CI rehearsal
+     - +56.7 (sign-off, release run)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck; 0 from the router
+     - 17,550 (59%)
+     - `30_release_3_0_tests.rst`
