@@ -1,5 +1,6 @@
 # Patched copies of rtl/ and tb/: the settle floor's for revision B, the floor steps' for the fixes' new tests,
-# and revision C's, which take the settle floor's, the floor steps' and the fixes' patches in that order
+# revision C's, which take the settle floor's, the floor steps' and the fixes' patches in that order, and
+# revision D's, which take the mends' patches after those
 
 # patched copies
 # Copies of rtl/ and tb/ in a folder with patches applied in order: folder, design file, the copies that it
@@ -22,7 +23,7 @@ endef
 
 # The patches are written by hand, so make stops with the name of a missing one.
 SOURCE_PATCHES := $(addprefix eco/,settle_floor_rtl.patch settle_floor_tb.patch floor_steps_rtl.patch floor_steps_tb.patch \
-    fixes_rtl.patch fixes_tb.patch)
+    fixes_rtl.patch fixes_tb.patch mends_rtl.patch mends_tb.patch)
 
 $(SOURCE_PATCHES):
 	@echo "$@ does not exist: the patched sources need it, and make cannot build it"; exit 1
@@ -58,7 +59,7 @@ $(STEPS_SOURCES): $(STEPS_DIR)/inputs.sha
 # fixes, revision C's function
 FIXES_DIR := build/fixes
 FIXES_DESIGN := eco/fixes.json
-FIXES_PATCHES := $(SOURCE_PATCHES)
+FIXES_PATCHES := $(wordlist 1,6,$(SOURCE_PATCHES))
 FIXES_RTL_FILES := $(shell jq -r '.files[]' $(FIXES_DESIGN))
 FIXES_BENCH_FILES := $(shell jq -r '.bench.files[]' $(FIXES_DESIGN))
 FIXES_SOURCES := $(FIXES_DIR)/sources.sha
@@ -69,7 +70,22 @@ $(FIXES_DIR)/inputs.sha: $(wildcard rtl/* tb/*) $(FIXES_PATCHES) $(FIXES_DESIGN)
 $(FIXES_SOURCES): $(FIXES_DIR)/inputs.sha
 	$(call patched_copies,$(FIXES_DIR),$(FIXES_DESIGN),$(FIXES_RTL_FILES) $(FIXES_BENCH_FILES),$(FIXES_PATCHES))
 
-.PHONY: floor-sources steps-sources fixes-sources
+# mends, revision D's function
+MENDS_DIR := build/mends
+MENDS_DESIGN := eco/mends.json
+MENDS_PATCHES := $(SOURCE_PATCHES)
+MENDS_RTL_FILES := $(shell jq -r '.files[]' $(MENDS_DESIGN))
+MENDS_BENCH_FILES := $(shell jq -r '.bench.files[]' $(MENDS_DESIGN))
+MENDS_SOURCES := $(MENDS_DIR)/sources.sha
+
+$(MENDS_DIR)/inputs.sha: $(wildcard rtl/* tb/*) $(MENDS_PATCHES) $(MENDS_DESIGN) FORCE
+	$(call content_stamp,)
+
+$(MENDS_SOURCES): $(MENDS_DIR)/inputs.sha
+	$(call patched_copies,$(MENDS_DIR),$(MENDS_DESIGN),$(MENDS_RTL_FILES) $(MENDS_BENCH_FILES),$(MENDS_PATCHES))
+
+.PHONY: floor-sources steps-sources fixes-sources mends-sources
 floor-sources: $(FLOOR_SOURCES)
 steps-sources: $(STEPS_SOURCES)
 fixes-sources: $(FIXES_SOURCES)
+mends-sources: $(MENDS_SOURCES)
