@@ -59,8 +59,8 @@ BASE_MACRO_HOLD_LIMIT := 40
 BASE_POWER_BUDGET := $(BASE_SCRIPT_DIR)/power_budget.txt
 
 # Every rule of one base-layer build: the revision's letter in capitals and in lower case. It reads
-# REVISION_DIR, REVISION_NETLIST, REVISION_SOURCES, REVISION_RTL_FILES, REVISION_SIGNOFF_CONFIG and
-# REVISION_HOLD_SPEF with the capital letter in place of REVISION.
+# REVISION_DIR, REVISION_NETLIST, REVISION_SOURCES, REVISION_RTL_FILES, REVISION_SIGNOFF_CONFIG,
+# REVISION_HOLD_SPEF and REVISION_ROUTE_HOLD_GATE with the capital letter in place of REVISION.
 define base_layer_build
 $(eval $(call banned_cell_synthesis,$($(1)_DIR)/synth,$($(1)_SOURCES),$($(1)_RTL_FILES),$($(1)_NETLIST)))
 
@@ -103,7 +103,7 @@ $($(1)_DIR)/5_cts.odb: $($(1)_DIR)/4_place.odb $(BASE_SCRIPT_DIR)/cts.tcl $(BASE
 	  elif [ $$$$status -ne 0 ]; then mv $$@ $($(1)_DIR)/5_cts_stopped.odb; exit 1; fi
 
 $($(1)_DIR)/5_route.odb: $($(1)_DIR)/5_cts.odb $(FLOW_DIR)/route.tcl $(BASE_ROUTE_COMMON)
-	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/route.tcl)
+	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/route.tcl,$(if $($(1)_ROUTE_HOLD_GATE),ROUTE_HOLD_GATE=$($(1)_ROUTE_HOLD_GATE)))
 
 $($(1)_DIR)/5_1_fast_hold.odb: $($(1)_DIR)/5_route.odb $(FLOW_DIR)/fast_hold.tcl $(BASE_ROUTE_COMMON)
 	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/fast_hold.tcl)

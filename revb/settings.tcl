@@ -13,3 +13,8 @@ source $::env(KIT_UPDATE_DIR)/banned_cells.tcl
 # cells on the input ports.
 set route_hold_repair 0
 set route_hold_gate -40.0
+
+# A revision may route in detail further from hold on global routes, where its make rules say why.
+if {[info exists ::env(ROUTE_HOLD_GATE)]} {
+  set route_hold_gate $::env(ROUTE_HOLD_GATE)
+}
