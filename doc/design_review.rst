@@ -427,9 +427,10 @@ them, which gave G4 to G6. Other cases of that review concern behaviour that the
        final copy and resumes with two to go. An empty final copy, ready meanwhile, is prepared behind it
        and misses it, and the round after is prepared only then: about two issue cycles are lost.
      - low
-     - None in this revision: the case needs a final copy to become ready during a takeover, and the
-       bench's sustained windows show no gap. The plan states the limit (Scheduler and hold rate).
-     - The bench's short-final-copy rate test, which would show the loss in its window.
+     - Revision D has no four-line flag. Four next-round stages prepare rounds side by side, and a final
+       copy no longer waits for the round issuing to be long (G8).
+     - The bench's short_round_rate test, whose windows hold takeovers and final copies of no, one and two
+       lines.
    * - G6
      - Slot K is kept for {Q, F3 to F4} and B = {P, F1 to F2} runs. The head H = {P, F2 to F3} overlaps
        both, and a skip that does not wait for B writes H's record (aborted, 00, P) ahead of B's own, so
@@ -439,3 +440,77 @@ them, which gave G4 to G6. Other cases of that review concern behaviour that the
        order).
      - The bench's abort_dependent test, case kept_deep: the skip record of a head that overlaps a kept and
        a busy slot comes after the busy page's record.
+
+Revision D (release 4.0)
+------------------------
+
+Two faults were found in revision C, where the fixes of G1 and G3 stop. Their mends (OSUNA-PME plan,
+Revision D) change the slot table, the scheduler and the completion FIFO, so the mended plan and interface
+were then reviewed in the same way, by a reviewer with no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G7
+     - D1 = {P, F1 to F2} aborts on a SLVERR in its first pass while no descriptor is queued, and its slot
+       frees with its record. Software pushes D2 = {P, F2 to F1} before it has read COMPLETE, and D2 runs:
+       it copies F2, written only up to line 2, over F1 and remaps P there. D2 = {Q, F3 to F1} overwrites
+       all of F1 and maps P and Q to it.
+     - high
+     - The slot of an aborted or skipped page stays unread until software has read its record, then kept
+       while descriptors pushed before that read are queued. A move pushed before the read is skipped, one
+       pushed after it runs (plan, Descriptor order).
+     - The bench's abort_dependent test, case pushed_before_read, in both forms and with the push again
+       after the read.
+   * - G8
+     - THRESHOLD 1, every slot busy, host writes over 16 lines of each page: a re-copy round of one line
+       lasts four cycles, and the single next-round stage needs eight to prepare the round after it, so
+       the next line comes seven cycles after the last. With THRESHOLD 2 a final copy of one or two lines,
+       prepared while no other round waited, holds back a round that became ready meanwhile. Such gaps
+       cost 4.0003 to 4.0006 cycles a line.
+     - medium
+     - Four next-round stages prepare rounds side by side, the oldest held row going next and a final copy
+       first. An empty row frees its stage as soon as it is read (plan, Scheduler and hold rate).
+     - The bench's short_round_rate test, judged unrounded at 4.0 cycles a line over windows that hold
+       one-line re-copy rounds and final copies of one and two lines.
+   * - G9
+     - The response of a read of COMPLETE that returned D1's abort record is lost to an AXI4-Lite reset.
+       The record counts as read, so D1's slot frees, and a move back that software pushes next runs over
+       the page's live frame.
+     - high
+     - None in this revision: a read would have to pop only once the lite side reports its handshake,
+       which changes the AXI4-Lite slave. The interface states the rule for software after such a reset
+       (Descriptors and slots).
+     - Not covered: no test drives a lite reset during a read of an abort record.
+   * - G10
+     - THRESHOLD 0 and a page without host writes: every count of 0 starts a re-copy round with no line,
+       which took a turn of the engine of about three issue cycles.
+     - medium
+     - A re-copy round with an empty row never takes the engine: its stage flips the parity and starts the
+       barrier (plan, Scheduler and hold rate).
+     - Not covered by a rate window: the bench's rate tests use THRESHOLD 1 to 4.
+   * - G11
+     - With three next-round stages, rounds of one line swap in every four cycles and two final copies
+       with no line are read in two stages within twelve cycles. Each stage picks again eight cycles late,
+       and no row is held when the next line is due.
+     - medium
+     - Four stages: each is due sixteen cycles after its last swap and holds its next row after eight, so
+       one lost row read in each stage still leaves the engine busy.
+     - The bench's short_round_rate test.
+   * - G12
+     - The mended text left four things open: whether a read of a remapped page's record names its slot,
+       whether a descriptor that leaves the queue in the cycle of the read counts as queued, what "engine
+       idle" means for the exact S + 11 cycles of a final copy's first read, and how many rounds can start
+       ahead of a final copy.
+     - low
+     - Only an abort record names its slot, the queue is counted after that cycle's assignment, the engine
+       is idle with no round issuing, held or being prepared, and the interface states when a final copy
+       gets a stage and what it goes ahead of (interface, Pre-copy).
+     - The bench's abort_dependent and short_final_rate tests.
+

@@ -374,26 +374,30 @@ abort (below). The check takes one slot a cycle, so two assignments are at least
 
 A descriptor that depends on a page that aborted is skipped, because the page still lives in its source
 frame. The slot of an aborted page stays taken after its record has entered the completion FIFO, and keeps
-its page and frames for the check, until every descriptor pushed before that record entered has left the
-queue. A head that has the same page as such a slot, or a source or destination frame equal to one of its
-frames, is skipped once no busy slot holds it back, so that the records of one page keep their push order.
-A skipped descriptor takes a free slot as an assignment does, never goes live, issues no AXI4 transfer and
-no remap, and writes a completion record of its own with the aborted bit set and response code 00. Its slot
-then stays taken in the same way, so the descriptors that depend on a skipped one are skipped too. A
-descriptor pushed after the record of an aborted or skipped descriptor has entered the FIFO is never skipped
-because of that descriptor, so a move can be pushed again once the records of the earlier descriptors that
-it overlaps have been read. QUEUE_STATUS[31:24] counts a slot from its assignment to its record, so a slot
-that stays taken this way is not counted there.
+its page and frames for the check, until software has read that record from COMPLETE and every descriptor
+pushed before that read has left the queue. A head that has the same page as such a slot, or a source or
+destination frame equal to one of its frames, is skipped once no busy slot holds it back, so that the
+records of one page keep their push order. A skipped descriptor takes a free slot as an assignment does,
+never goes live, issues no AXI4 transfer and no remap, and writes a completion record of its own with the
+aborted bit set and response code 00. Its slot then stays taken in the same way, so the descriptors that
+depend on a skipped one are skipped too. A descriptor pushed after the read of COMPLETE that returned the
+record of an aborted or skipped descriptor is never skipped because of that descriptor, so a move can be
+pushed again once the records of the earlier descriptors that it overlaps have been read. Pushes and reads
+of COMPLETE take effect in the order in which the AXI4-Lite slave executes them, one transfer at a time. A
+record whose read response is lost to an AXI4-Lite reset counts as read, so after such a reset software must
+not push a move that overlaps a page whose record it may have lost. QUEUE_STATUS[31:24] counts a slot
+from its assignment to its record, so a slot that stays taken this way is not counted there.
 
 If the head waits while no slot is free and every slot that is not free stays taken this way, no slot could
-free before the head leaves. The slots that stay taken then free at once, and every descriptor queued at
-that moment is skipped in turn, whatever it overlaps. This happens only when SLOTS pages have aborted or
-been skipped with descriptors queued behind them.
+free before the head leaves. The slots whose records have been read then free at once, and every descriptor
+queued at that moment is skipped in turn, whatever it overlaps. This happens only when about SLOTS pages have
+aborted or been skipped with descriptors queued behind them.
 
-For example, D1 = {P, F1 to F2} and D2 = {P, F2 to F1} are queued in that order. An error response in D1's
-first pass ends D1 with the record (aborted, SLVERR, P). D2 is still queued when that record enters the
-FIFO, so it is skipped with the record (aborted, 00, P), and P stays in F1 with its data. A descriptor
-D3 = {Q, F3 to F1} in place of D2 is skipped in the same way, and Q stays in F3.
+For example, D1 = {P, F1 to F2} aborts in its first pass with the record (aborted, SLVERR, P), while no
+descriptor is queued. Software pushes D2 = {P, F2 to F1} before it reads COMPLETE. D2 is skipped with the
+record (aborted, 00, P), and P stays in F1 with its data. A descriptor D3 = {Q, F3 to F1} in place of D2 is
+skipped in the same way, and Q stays in F3. Once software has read D1's record, and D2's where D2 was
+pushed, a new push of D2 runs.
 
 Completion records
 ~~~~~~~~~~~~~~~~~~
@@ -419,11 +423,13 @@ Each page goes through the following, with up to SLOTS pages in slots at once:
    copied, their writes complete, and the remap is sent. The hold ends in the cycle after the remap
    handshake.
 
-The engine copies one page's round at a time: final copies of held pages first, then the page that has
-waited longest past its round barrier. A final copy can let one more round start ahead of it, where the
-round issuing had fewer than four lines when it started and another round waits. A final copy with no line
-to copy takes no turn of the engine. With the engine free, a page's first pass
-takes 256 cycles.
+The engine issues one round at a time: final copies of held pages first, then the page that has waited
+longest past its round barrier. A final copy's bitmap rows are read and held seven cycles after it gets one
+of the four next-round stages, at once where a stage is idle. It then goes ahead of every round that has not
+started, and takes over the round issuing where that round has two lines or more to go, which resumes after
+it. Without an idle stage it gets one when the next round starts, or at once where the round issuing has four
+lines or more to go. A final copy or a re-copy round with no line to copy takes no turn of the engine. With
+the engine free, a page's first pass takes 256 cycles.
 
 At the remap handshake, each line of the destination holds the data of the last host write to that line
 that was accepted before the hold began, or the source's data where there was none, with its poison.
@@ -445,8 +451,8 @@ settle interval is used by three waits: the first pass after a page goes live, t
 parity flip, and the settle step of a hold.
 
 The settle step of a hold lasts S cycles and begins in the cycle before the first cycle of the hold, which
-is the last cycle in which a write to the page can be accepted. With the engine idle (no round issuing or
-prepared, and no other final copy waiting), the final copy's first read address is presented exactly
+is the last cycle in which a write to the page can be accepted. With the engine idle (no round issuing, held or
+being prepared, and no other final copy waiting), the final copy's first read address is presented exactly
 S + 11 cycles after the first cycle of the hold, and is taken in that cycle if ARREADY is high. Between the
 end of the settle step and that cycle lie 12 cycles for the drain check, the request for the engine, the
 read of the page's bitmap rows and the line scanner. They do not depend on S, the floor or the number of

@@ -115,26 +115,33 @@ cycles that each page takes in the engine.
 An aborted page is still mapped to its source frame, and its destination holds only the lines copied
 before the error, so a descriptor queued behind it that names the same page or one of its frames must not
 run, and software must learn that it did not (design review G1). The rule is given in OSUNA-PME interface,
-Descriptors and slots. When the record of an aborted page enters the completion FIFO while descriptors
-pushed before it are still queued, its slot goes to a kept state instead of freeing. A kept slot is not
-live, but the walk still compares its page and frames with the head. A head that overlaps a kept slot is
-skipped: it takes the lowest free slot as an assignment does, but the slot goes straight to the finished
-state with the aborted bit set and response code 00, so the page never goes live and no line is read. Its
-slot is then kept in the same way, so skips chain.
+Descriptors and slots. When the record of an aborted page enters the completion FIFO, its slot goes to an
+unread state instead of freeing. The FIFO keeps each record's slot number beside it, and a read of COMPLETE
+that returns an abort record names that slot to the slot table in the next cycle. An unread slot then frees
+at once if no descriptor is left queued after that cycle's assignment, and otherwise goes to a kept state. Software learns of an abort only by reading its record, so the
+dependency ends with an event that it sees: a move pushed before that read is skipped, and one pushed after
+it runs (design review G7). Unread and kept slots are not live, but the walk still compares their page and
+frames with the head. A head that overlaps either is skipped: it takes the lowest free slot as an assignment
+does, but the slot goes straight to the finished state with the aborted bit set and response code 00, so
+the page never goes live and no line is read. Its slot is then held in the same way, so skips chain.
 
-A kept slot frees when the last descriptor pushed before its record has left the queue. The slot table
-counts the descriptors that leave the queue, modulo 128, and a kept slot stores the position of that last
-descriptor in its deadline field, which it no longer needs. The scan sets the slot's expired flag once
-that descriptor is at the head, and the slot frees in the cycle in which the head is assigned or skipped.
-Assignments are at least SLOTS cycles apart and the scan passes each slot every six cycles, so the flag is
-always set in time, and a descriptor pushed after the record never meets the kept slot. Where that
-descriptor is already the head when the record enters, the flag is set with the record.
+A kept slot frees when the last descriptor pushed before its record was read has left the queue. The slot
+table counts the descriptors that leave the queue, modulo 128, and at the read a kept slot stores the
+position of that last descriptor in its deadline field, which it no longer needs. The scan sets the slot's
+expired flag once that descriptor is at the head, and the slot frees in the cycle in which the head is
+assigned or skipped. Assignments are at least SLOTS cycles apart and the scan passes each slot every six
+cycles, so the flag is always set in time, and a descriptor pushed after the read never meets the kept
+slot. Where that descriptor is already the head at the read, the flag is set with the read. A push reaches
+the queue's count two cycles after it executes, and the register file executes at most one command a lite
+cycle, so a push executed before the read is always counted and one executed after it never is.
 
-A head that overlaps both a kept slot and a busy one waits for the busy slot first, so that a page's
-records keep their push order (design review G6). Kept slots take slots that assignments need, and with every slot kept no
-slot can free, since each waits for a descriptor behind the head (design review G4). The table detects
-that state, no free slot and none in use for three cycles, frees every kept slot and skips each descriptor
-queued at that moment, which is what the kept slots were for.
+A head that overlaps both a held slot and a busy one waits for the busy slot first, so that a page's
+records keep their push order (design review G6). Unread and kept slots take slots that assignments need,
+and with every slot held this way no slot can free before the head leaves (design review G4). The table
+detects that state, no free slot and none in use for three cycles, frees every kept slot and skips each
+descriptor queued at that moment, which is what the kept slots were for. Unread slots stay, since a
+descriptor pushed after that moment and before the read must still meet them. The completion FIFO holds 8
+records, so at most 8 slots are unread and the escape frees at least SLOTS - 8.
 
 Settle interval and the fabric
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,34 +356,38 @@ Every page takes at least 256 cycles, so HOLDS = 4 covers any hold up to 1,024 c
 read plus write latency that the copy buffer covers, plus a short SETTLE. Each context costs about 90 flops
 and a 28-bit compare at each port.
 
-The next-round stage needs eight cycles from choosing a slot to holding its row: the state check, the
-row read and the three stages of the bitmap read. A row that is swapped in with nothing prepared behind it
-must therefore last two lines, or the engine waits. Re-copy rounds have at least THRESHOLD lines, but a
-final copy may have none, one or two, so final copies follow three rules (design review G3).
+A round's row is prepared in a next-round stage. A stage holds the row seven cycles after it picks the
+round: the slot's state check, the row read request, the macro read, the OR of the rows, the row load and
+its ready flag. A re-copy round has at least THRESHOLD lines, which may be none or one, and a final copy may
+have none, one or two, while a round of one line lasts four cycles. Four stages therefore prepare rounds
+side by side (design review G8). An idle stage picks at once, one stage a cycle, final copies first, then
+rounds set aside, then the ready FIFO. The round that goes next is the oldest held row, with any final copy
+ahead of every round, and a held row never waits for an older stage that is still reading. With rounds of
+one line back to back, each stage is due again sixteen cycles after its last row swap and holds its next
+row eight cycles after it, so a row read lost in each stage to an empty row or to a failed state check still
+leaves the engine busy. For example, rounds of one line swap in at cycles 100, 104, 108 and 112 from stages
+0 to 3. Stage 0 picks again at 101, holds its row at 108 and swaps it in at 116, and its line issues at 119.
+Had its row at 108 been empty, it would pick again at 109 and still hold a row at 116.
 
-A final copy with no line to copy never takes the engine. The bitmap flags an empty row as it loads it,
-and the stage reports the final copy done to its hold context and goes on to the next round.
+A row with no line to copy never takes the engine. The bitmap flags an empty row as it loads it. For a final
+copy the stage reports the copy done to its hold context, and for a re-copy round (THRESHOLD 0) it flips the
+slot's parity and starts its barrier as the end of a round does, in a cycle in which no round ends. The
+stage then picks again.
 
 A final copy takes over a round by exchange. In the cycle after a read, or once the engine has stalled,
-the final copy's row goes to the scanner, and the rest of the round's row goes back into the stage with
-the round's slot, parity and next line. When the final copy ends, the round is swapped back in at once,
-without a new row read. An error reported for the round's slot while it waits in the stage drops the row,
-as for any round that the stage holds. The round must have two lines to go, so that the stage can prepare the round after
-it while it resumes. For example, a round issues line 10 at cycle 1,000 and a one-line final copy is
-ready. The final copy's line issues at 1,004 and the round's line 11 at 1,008.
+the final copy's row goes to the scanner, and the rest of the round's row goes back into the final copy's
+stage with the round's slot, parity and next line, where it goes next. When the final copy ends, the round
+is swapped back in at once, without a new row read. An error reported for the round's slot while it waits
+in the stage drops the row, as for any round that a stage holds. The round must have two lines to go. For
+example, a round issues line 10 at cycle 1,000 and a one-line final copy is ready. The final copy's line
+issues at 1,004 and the round's line 11 at 1,008.
 
-A final copy is prepared only where it can take over the round issuing once it is ready: where that round
-had at least four lines at its row swap (the bitmap flags this as it loads the row), where the engine is
-idle, or where no other round waits. Otherwise the stage prepares the next round first and the final copy
-takes that round over, and a final copy passed over once is prepared next. A prepared round is set aside
-for a final copy only while the round issuing is not a final copy and has four lines to go, and only such
-a round goes to the resume FIFO. Final copies therefore wait for at most one short round, and holds grow
-by that wait (the workload run's mean hold is 867 cycles, and its longest 2,226).
-
-The four-line flag is set at the row swap, so a round that resumes after a takeover with fewer lines still
-counts as long. A final copy prepared behind it can then miss it, and the engine can lose up to two issue
-cycles while the round after is prepared (design review G5). Re-copy rounds of one line, with THRESHOLD
-under 2, leave the engine waiting in the same way, as they did before these rules.
+A final copy that finds no idle stage waits until one frees, except that the prepared round that would go
+next is set aside for it while the round issuing is not a final copy and has four lines to go. The set-aside
+round's row is dropped, and the round goes to a resume FIFO of two entries with its slot and next line, to
+be read again once a stage is free. The final copy then takes the round issuing over once prepared. A final
+copy therefore waits for at most a short round issuing, the rounds that start before its row is held, and
+holds grow by that wait.
 
 Holding several pages does not lower the snoop rate further. At the sustained rate some page is held
 in most cycles even with one context (the design review's R4 found the same), so the ports are in checked
@@ -1404,6 +1415,26 @@ Revision C's targets are revision B's, beside every locked limit: setup at SS at
 FF at least +6 ps with the raised capacitance, TT workload power at most 92.39 mW and clock network power at
 most 4.966 mW, at most 1,750 hold cells and 40 on SRAM inputs, and a spare reach of 25 um with the 8
 clusters nearest the register unit taken.
+
+Revision D
+----------
+
+Revision D is a new base-layer build of revision C's function with the mends of two faults that revision C's
+RTL has. A descriptor pushed before software has read the record of an aborted page that it overlaps is
+skipped (`Descriptor order`_), and rounds and final copies of any length, one line included, keep the copy
+engine busy (`Scheduler and hold rate`_). The mends change the slot table's states, the completion FIFO,
+the next-round stage and the bitmap's prepared rows, so they are again an RTL patch
+(eco/mends_rtl.patch) and a testbench patch (eco/mends_tb.patch), applied after revision C's
+(eco/sources.mk, design file eco/mends.json).
+
+The layout is built in build/osuna_pme_d by revision B's flow and settings (revd/revd.mk), with revision C's
+last hold stage, which pads against OpenROAD's extraction. Sign-off holds ports, pins, pin order and outline
+against revision B's DEF (signoff/osuna_pme_d.toml), so the expander top keeps release 2.1's abstract.
+Detailed routing may start 50 ps short of hold at the fast corner on global routes, against revision B's
+40 ps. On this netlist the tree's leaf nets to the copy engine's clock gates run up to 50 um, and global
+routing prices them on the lower layers that it gives them, so the write-data registers' gates read up to 44
+ps later than on the tree stage's estimates. The hold stages after detailed routing pad those paths on
+extracted wires. Revision D's targets are revision C's.
 
 Protocol model
 --------------
