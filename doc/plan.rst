@@ -328,9 +328,20 @@ Metadata macro         write at read issue, read at write issue  2
 
 One line of 64 bytes every four cycles at 1.1 GHz is 17.6 GB/s each way, and a page of 64 lines takes
 64 x 4 = 256 cycles. An entry is held from read issue to write response. At one new line every four cycles
-the 256 entries last 256 x 4 = 1,024 cycles (931 ns) before the first one must be free again, so the rate
-holds while the fabric's read plus write latency stays under about a thousand cycles. Up to 256 lines are
-then in flight, and two copies of one line never are, because of the round barrier.
+the 256 entries last 256 x 4 = 1,024 cycles (931 ns) before the first one must be free again, so the copy
+buffer covers a read plus write latency of up to about a thousand cycles. Up to 256 lines are then in
+flight, and two copies of one line never are, because of the round barrier.
+
+The slots give out first where pages re-copy few lines a round. A round starts only once every read and
+write of the round before has completed and SETTLE cycles have passed, and a final copy waits for one of
+HOLDS hold contexts, so a page that re-copies r lines a round gives the engine r lines once in every read
+plus write latency, SETTLE and count, and SLOTS such pages keep the engine busy only while SLOTS x 4 x r
+cycles exceed that by a margin for rounds that end together. With 43 slots and SETTLE 64, the rate holds
+while the read plus write latency stays under about 900 cycles where pages re-copy four lines or more a
+round, and under about 100 cycles where they re-copy two or three, as with THRESHOLD 1 or 2 and host writes
+on few lines. The bench holds four cycles a line at 900 cycles with six lines a round, and gives 4.003 cycles a
+line at 950 and 4.13 at 1,010, where the copy buffer gives out. With two or three lines a round it gives up
+to 4.023 from 200 cycles on (run 31).
 
 Scheduler and hold rate
 -----------------------
