@@ -112,18 +112,19 @@ without a conflict. Only an assignment can make a free slot busy, and an assignm
 a sweep never misses a slot. Assignments are therefore at least SLOTS cycles apart, far less than the 256
 cycles that each page takes in the engine.
 
-An aborted page is still mapped to its source frame, and its destination holds only the lines copied
-before the error, so a descriptor queued behind it that names the same page or one of its frames must not
-run, and software must learn that it did not (design review G1). The rule is given in OSUNA-PME interface,
-Descriptors and slots. When the record of an aborted page enters the completion FIFO, its slot goes to an
-unread state instead of freeing. The FIFO keeps each record's slot number beside it, and a read of COMPLETE
-that returns an abort record names that slot to the slot table in the next cycle. An unread slot then frees
-at once if no descriptor is left queued after that cycle's assignment, and otherwise goes to a kept state. Software learns of an abort only by reading its record, so the
-dependency ends with an event that it sees: a move pushed before that read is skipped, and one pushed after
-it runs (design review G7). Unread and kept slots are not live, but the walk still compares their page and
-frames with the head. A head that overlaps either is skipped: it takes the lowest free slot as an assignment
-does, but the slot goes straight to the finished state with the aborted bit set and response code 00, so
-the page never goes live and no line is read. Its slot is then held in the same way, so skips chain.
+An aborted page is still mapped to its source frame, and its destination holds only the lines copied before
+the error, so a descriptor queued behind it that names the same page or one of its frames must not run, and
+software must learn that it did not (design review G1). The rule is given in OSUNA-PME interface, Descriptors
+and slots. When the record of an aborted page enters the completion FIFO, its slot goes to an unread state
+instead of freeing. The FIFO keeps each record's slot number beside it, and a read of COMPLETE that returns an
+abort record names that slot to the slot table in the next cycle. An unread slot then frees at once if no
+descriptor is left queued after that cycle's assignment, and otherwise goes to a kept state. Software learns
+of an abort only by reading its record, so the dependency ends with an event that it sees: a move pushed
+before that read is skipped, and one pushed after it runs (design review G7). Unread and kept slots are not
+live, but the walk still compares their page and frames with the head. A head that overlaps either is skipped:
+it takes the lowest free slot as an assignment does, but the slot goes straight to the finished state with the
+aborted bit set and response code 00, so the page never goes live and no line is read. Its slot is then held
+in the same way, so skips chain.
 
 A kept slot frees when the last descriptor pushed before its record was read has left the queue. The slot
 table counts the descriptors that leave the queue, modulo 128, and at the read a kept slot stores the
