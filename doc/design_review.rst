@@ -494,7 +494,8 @@ were then reviewed in the same way, by a reviewer with no part in them.
      - medium
      - A re-copy round with an empty row never takes the engine: its stage flips the parity and starts the
        barrier (plan, Scheduler and hold rate).
-     - Not covered by a rate window: the bench's rate tests use THRESHOLD 1 to 4.
+     - The bench's threshold_zero test: pages with THRESHOLD 0, with and without host writes, all
+       remapped within ROUND_LIMIT rounds.
    * - G11
      - With three next-round stages, rounds of one line swap in every four cycles and two final copies
        with no line are read in two stages within twelve cycles. Each stage picks again eight cycles late,

@@ -68,7 +68,7 @@
       "+test=late_commit +seed=2",
       "+test=interleave,errors,abort_dependent",
       "+test=interleave,errors,abort_dependent +seed=2",
-      "+test=converge,short_final_rate",
+      "+test=converge,short_final_rate,threshold_zero",
       "+test=resets,lite_reset,lite_unhandshaken",
       "+test=resets +seed=2",
       "+test=registers,settle_floor,floor_write,floor_steps",
