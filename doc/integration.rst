@@ -3,19 +3,20 @@ OSUNA-PME integration notes
 
 These notes are for the expander top that places osuna_pme. The block is one flat macro of 216.162 x
 145.530 um with its supply pins on M9 and its signal pins on M4 (west and east edges) and M5 (north and
-south edges). The database that goes to the expander top is revision C (osuna_pme_c) of release 3.0, a new
-base-layer build of release 2.1's function with the fixes of three RTL faults (OSUNA-PME plan, Revision C).
+south edges). The database that goes to the expander top is revision D (osuna_pme_d) of release 4.0, a new
+base-layer build of revision C's function with the mends of two RTL faults (OSUNA-PME plan, Revision D).
 What is seen at the ports and registers is specified in OSUNA-PME interface, and the inside is described in
 OSUNA-PME plan. Earlier releases handed over the frozen and ECO layouts, the metal-only layout of release
-1.3, revision B of release 2.0 and the floor steps of release 2.1 (osuna_pme_b_metal), all with the same
-outline, pins, pin order, macros and feedthrough stages.
+1.3, revision B of release 2.0, the floor steps of release 2.1 (osuna_pme_b_metal) and revision C of
+release 3.0, all with the same outline, pins, pin order, macros and feedthrough stages.
 
-Against release 2.1, revision C changes every mask, the netlist, the parasitics and the timing views, with
+Against release 3.0, revision D changes every mask, the netlist, the parasitics and the timing views, with
 the clock latency in them (below). No port, pin place, pin order, outline or budget changes: sign-off holds
 ports, pins, pin order and outline against revision B's DEF, the base layers of release 2.1. Firmware written
-for release 2.1 keeps working, with one addition: a completion record with the aborted bit set and response
-code 00 is a descriptor that was skipped and not carried out, because it depends on a move that aborted
-(`Skipped descriptors`_).
+for release 2.1 keeps working, with two additions: a completion record with the aborted bit set and response
+code 00 is a descriptor that was skipped and not carried out, because it depends on a move that aborted, and
+a move that overlaps an aborted or skipped one runs only if it is pushed after software has read that one's
+record (`Skipped descriptors`_).
 
 Clocks
 ------
@@ -31,20 +32,24 @@ mean arrival at the registers, as sign-off's clock check measures it on each fin
 1.2, and for the frozen layout the earliest and the latest from the project's port-skew check
 (``make port-skew``). The top's tree should treat the block as a sink with this insertion delay.
 
-==========  ======  ========================  ====================  ====================  ====================
-Clock       Corner  Frozen layout (run 17)    ECO layout (run 17)   Revision B (run 24)   Revision C (run 29)
-==========  ======  ========================  ====================  ====================  ====================
-clk         SS      251.0 ps (230 to 273)     259.0 ps              268.3 ps              283.0 ps
-clk         FF      154.3 ps (139 to 170)     159.3 ps              164.5 ps              173.3 ps
-lite_clk    SS      261.3 ps (259 to 266)     262.8 ps              274.4 ps              294.8 ps
-lite_clk    FF      152.2 ps (151 to 154)     152.9 ps              158.8 ps              171.1 ps
-==========  ======  ========================  ====================  ====================  ====================
+==========  ======  ========================  ====================  ====================  ====================  ===================
+Clock       Corner  Frozen layout (run 17)    ECO layout (run 17)   Revision B (run 24)   Revision C (run 29)   Revision D (run 31)
+==========  ======  ========================  ====================  ====================  ====================  ===================
+clk         SS      251.0 ps (230 to 273)     259.0 ps              268.3 ps              283.0 ps              280.8 ps
+clk         FF      154.3 ps (139 to 170)     159.3 ps              164.5 ps              173.3 ps              176.1 ps
+lite_clk    SS      261.3 ps (259 to 266)     262.8 ps              274.4 ps              294.8 ps              268.3 ps
+lite_clk    FF      152.2 ps (151 to 154)     152.9 ps              158.8 ps              171.1 ps              155.6 ps
+==========  ======  ========================  ====================  ====================  ====================  ===================
 
 Revision B's tree is its own, so a top balanced to release 1.3's views must take revision B's new latency
 from its views: clk arrives 9.2 ps later at SS and 5.2 ps later at FF than in the ECO and metal-only
 layouts. Revision C's tree is its own again, and clk arrives 14.7 ps later at SS and 8.8 ps later at FF than
 in revision B and the floor steps' layout (run 29), so a top balanced to release 2.1 must take revision C's
 latency from its views. Its SRAM clocks lead the registers that drive them (56 to 97 ps at SS), inside the block.
+Revision D's tree is its own again: clk arrives 2.2 ps earlier at SS and 2.8 ps later at FF than in revision
+C, and lite_clk 26.5 and 15.5 ps earlier, so a top balanced to release 3.0 must take revision D's latency
+from its views. The other figures below are revision C's; revision D's own checks were not run for this
+release (run 32).
 
 The metal-only layout keeps the ECO layout's clock tree (sign-off's frozen check, run 21), and its clock
 check gives the same means within 0.1 ps (clk 259.1 ps at SS and 159.3 ps at FF).
@@ -99,16 +104,19 @@ SETTLE above the fabric's commit time.
 Skipped descriptors
 -------------------
 
-When a move aborts on an error response, the page stays in its source frame and is not remapped. Revision C
-then skips every descriptor queued before the abort's record that has the same page or shares a source or
-destination frame with it, and every descriptor that depends in the same way on a skipped one (OSUNA-PME
-interface, Descriptors and slots). A skipped descriptor copies nothing, sends no remap and ends with its own
+When a move aborts on an error response, the page stays in its source frame and is not remapped. Revision D
+then skips every descriptor pushed before software has read the abort's record from COMPLETE that has the
+same page or shares a source or destination frame with it, and every descriptor that depends in the same
+way on a skipped one (OSUNA-PME interface, Descriptors and slots). A skipped descriptor copies nothing, sends no remap and ends with its own
 completion record (valid, aborted, response code 00, its page tag), counted in PAGES_ABORTED. Software reads
 it as a move that did not happen, so the page is where it was before that descriptor, and may push the move
 again once it has read the records of the earlier descriptors that the move overlaps. If every slot ends up
 held by aborted or skipped pages with descriptors still queued, the block skips every descriptor then queued
-rather than stop. Earlier releases ran such descriptors, which could overwrite the frame in which the page
-still lived.
+rather than stop. Revision C kept the dependency only while descriptors pushed before the record entered
+the FIFO were queued, so a move pushed after that and before the read could overwrite the frame in which the
+page still lived, and earlier releases ran every such descriptor. A record whose read response is lost to
+an AXI4-Lite reset counts as read, so after such a reset firmware must not push a move that overlaps a page
+whose record it may have lost.
 
 Port timing
 -----------

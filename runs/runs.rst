@@ -343,3 +343,27 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck; 0 from the router
      - 17,550 (59%)
      - `30_release_3_0_tests.rst`
+   * - 31
+     - 9c7587f to 8b8f9d4
+     - revision D's flow: three trial layouts (hold gate on global routes, three and four stages), the bench's
+       new tests on revision C and D, two mutants of the mends left and then caught, a probe of the copy rate
+       against the fabric's latency
+     - +46.3 (sign-off, four stages)
+     - 0
+     - +7.0 (sign-off, FF)
+     - 0 over physical tracks
+     - not run
+     - 17,797 (59%)
+     - `31_revision_d_flow.rst`
+   * - 32
+     - e435c26
+     - make signoff of release 4.0 from a clean clone: revision D byte for byte as run 31's trial; bench,
+       coverage and mutants failed on the bench's short_round_rate window (mended in 16856ce); not finished
+       when the release was written
+     - +46.3 (sign-off)
+     - 0
+     - +7.0 (sign-off, FF)
+     - 0 over physical tracks
+     - not reported
+     - 17,797 (59%)
+     - `32_release_4_0_signoff.rst`
