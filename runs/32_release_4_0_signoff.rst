@@ -29,6 +29,24 @@ commit 8b8f9d4 failed the same way, while its layout part passed. Commit 16856ce
 256 pages, with which ``signoff run --only lock,design,bench`` passed on its sources (18 one-line rounds and
 5 one-line final copies in the window, 4.0000 cycles a line).
 
-Not reported when the release was written, and so not judged for release 4.0: gatesim, drc, ir, clocks,
-antenna, the remaining checks and the verdict line, the project's own checks (``make d-checks``), the bad
+Later in the same run:
+
+::
+
+    PASS  drc          3 of 3 items passed
+    FAIL  gatesim      0 of 24 items passed
+        fail synth/test=workload: fails from ones: %Error: fakeregfile_64x64.v:35: Assertion failed in
+          osuna_pme_tb.dut.u_u_bitmap.u_port0_odd.u_macro: fakeregfile_64x64: read and write of row 63 on
+          the same edge
+    FAIL  ir           1 of 2 items passed
+        fail drop/VDD: 2.6697 % (at most 2.5), 18.7 mV at rebuffer5651 (103.005, 142.29)
+
+Every gate-level run stops at 1 ns, the first edge of its start with every register at one, inside reset:
+the read enable and the mark write of that macro are both high and both name row 63. Revision C's netlists
+passed all 24 runs (run 29), so the netlist of the mends reaches that macro's enables from a register that
+only a reset clears, and no cause has been traced yet. The drop of 2.67% lies at a repair buffer by the north
+edge, over the bitmap and slot logic, where the mends add four prepared rows; revision C read 2.40%. Both are
+listed in signoff/pending.
+
+Not reported when the release was written, and so not judged for release 4.0: clocks, antenna, the remaining checks and the verdict line, the project's own checks (``make d-checks``), the bad
 inputs of the own checks, ``make handoff``, and a run of the final sources from a clean checkout.
