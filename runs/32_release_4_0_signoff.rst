@@ -48,5 +48,6 @@ only a reset clears, and no cause has been traced yet. The drop of 2.67% lies at
 edge, over the bitmap and slot logic, where the mends add four prepared rows; revision C read 2.40%. Both are
 listed in signoff/pending.
 
-Not reported when the release was written, and so not judged for release 4.0: clocks, antenna, the remaining checks and the verdict line, the project's own checks (``make d-checks``), the bad
-inputs of the own checks, ``make handoff``, and a run of the final sources from a clean checkout.
+Not reported when the release was written, and so not judged for release 4.0: clocks, antenna, the remaining
+checks and the verdict line, the project's own checks (``make d-checks``), the bad inputs of the own checks,
+``make handoff``, and a run of the final sources from a clean checkout.
