@@ -95,8 +95,15 @@ abort records read inside them, with SETTLE at 500, in abort_dependent:
 
 The errors test lost its eight filler aborts, whose unread records now keep their slots, and
 short_round_fast took more pages, so that it also fails on revision C's RTL in the four-state simulator
-(4.0002; the sign-off simulator reads 4.0000 there). Run 32 gives the mutants and coverage of the final
-bench.
+(4.0002; the sign-off simulator reads 4.0000 there). On commit 16856ce, ``signoff run --only
+lock,design,bench,mutants,coverage`` then passed, with coverage 99.60% of lines and 99.08% of branches and
+mutants 28 of 30 (3 set aside) and 19 of 20. Mutant 28 is caught, but mutant 105 survives the sign-off
+command's mutation run, although the new checks fail on a hand copy of it in the four-state simulator:
+
+::
+
+    survivor 105 (control): pme_slots.sv:1225: 'record_read_slot == 6'(s)' inverted, in the logic of
+      u_slots.deadline_q
 
 Fabric latency and the copy rate
 --------------------------------
