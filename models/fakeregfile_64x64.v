@@ -29,9 +29,16 @@ module fakeregfile_64x64 (
 
   // The bitmap control never reads a row that is being marked, so a read and a
   // write of one row on the same edge is reported as an error. The read still
-  // returns the old row.
+  // returns the old row. The check is armed at the first edge without a write,
+  // which every reset gives, because before a synchronous reset acts the
+  // enables follow whatever state the registers started in.
+  reg armed = 1'b0;
+
   always @(posedge rclk) begin
-    if (ren_in && wen_in && raddr_in == waddr_in) begin
+    if (!wen_in) begin
+      armed <= 1'b1;
+    end
+    if (armed && ren_in && wen_in && raddr_in == waddr_in) begin
       $error("fakeregfile_64x64: read and write of row %0d on the same edge", raddr_in);
     end
   end
