@@ -60,7 +60,8 @@ BASE_POWER_BUDGET := $(BASE_SCRIPT_DIR)/power_budget.txt
 
 # Every rule of one base-layer build: the revision's letter in capitals and in lower case. It reads
 # REVISION_DIR, REVISION_NETLIST, REVISION_SOURCES, REVISION_RTL_FILES, REVISION_SIGNOFF_CONFIG,
-# REVISION_HOLD_SPEF and REVISION_ROUTE_HOLD_GATE with the capital letter in place of REVISION.
+# REVISION_HOLD_SPEF, REVISION_ROUTE_HOLD_GATE and REVISION_CHANNEL_TOP_KEEPOUT with the capital letter in place
+# of REVISION.
 define base_layer_build
 $(eval $(call banned_cell_synthesis,$($(1)_DIR)/synth,$($(1)_SOURCES),$($(1)_RTL_FILES),$($(1)_NETLIST)))
 
@@ -79,7 +80,7 @@ $($(1)_DIR)/3_1_scan_swap.odb: $($(1)_DIR)/3_pdn.odb $(FLOW_DIR)/scan_swap.tcl
 	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/scan_swap.tcl)
 
 $($(1)_DIR)/3_2_global_place.odb: $($(1)_DIR)/3_1_scan_swap.odb $(SDC_FUNC) $(FLOW_DIR)/place.tcl $(BASE_COMMON)
-	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/place.tcl)
+	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/place.tcl,$(if $($(1)_CHANNEL_TOP_KEEPOUT),CHANNEL_TOP_KEEPOUT=$($(1)_CHANNEL_TOP_KEEPOUT)))
 
 $($(1)_DIR)/3_3_spares.odb: $($(1)_DIR)/3_2_global_place.odb $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/spare_cells.tcl $(BASE_COMMON)
 	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/spares.tcl,SPARE_TAKEN_UNIT='$(BASE_TAKEN_UNIT)' SPARE_TAKEN_COUNT=$(BASE_TAKEN_COUNT))

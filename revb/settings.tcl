@@ -18,3 +18,9 @@ set route_hold_gate -40.0
 if {[info exists ::env(ROUTE_HOLD_GATE)]} {
   set route_hold_gate $::env(ROUTE_HOLD_GATE)
 }
+
+# A revision may keep cells out of the top rows of the bitmap channels (place stage), where its make rules say
+# why.
+if {[info exists ::env(CHANNEL_TOP_KEEPOUT)]} {
+  set channel_top_keepout $::env(CHANNEL_TOP_KEEPOUT)
+}

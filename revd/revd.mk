@@ -17,6 +17,11 @@ D_HOLD_SPEF := $(D_DIR)/6_final_reference.spef
 # than on the tree stage's estimates (run 31). Hold is padded after detailed routing on extracted wires.
 D_ROUTE_HOLD_GATE := -50.0
 
+# The rows between each bitmap pair above the highest M6 VDD strap take no cells. There the feedthrough's
+# repeaters, at the middle of their nets along the north edge, drew 0.29 mW beside the macros' 3 mW, and the
+# static drop on VDD read 2.67% at the port 0 channel's top row (run 32).
+D_CHANNEL_TOP_KEEPOUT := 1
+
 $(eval $(call base_layer_build,D,d))
 
 $(D_HOLD_SPEF): $(D_DIR)/6_final.def revc/reference_spef.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules
