@@ -650,6 +650,13 @@ These are the specification's figures for IR analysis, and together they draw 37
 buffer draws 16 mW over about 99 x 84 um and is the densest load. The cells' power comes from the workload
 run's activity. The drop near the macros is an estimate, since their views are typical-only.
 
+The highest M6 straps stand about 5 um below the north edge, where pdngen can fit no more, so the rows above
+them are fed down the M5 straps alone. Between the two macros of a bitmap pair only two M5 straps cross those
+rows, next to the 3 mW of the pair. In revision D's first layout the feedthrough's repeaters, which sit at the
+middle of their nets along the north edge, filled the port 0 channel's top rows with 0.29 mW, and the drop
+there read 2.67% (run 32). Revision D therefore keeps cells out of the channel rows above the highest M6 VDD
+strap (Revision D).
+
 Timing budgets
 --------------
 
@@ -1446,7 +1453,9 @@ Detailed routing may start 50 ps short of hold at the fast corner on global rout
 40 ps. On this netlist the tree's leaf nets to the copy engine's clock gates run up to 50 um, and global
 routing prices them on the lower layers that it gives them, so the write-data registers' gates read up to 44
 ps later than on the tree stage's estimates. The hold stages after detailed routing pad those paths on
-extracted wires. Revision D's targets are revision C's.
+extracted wires. The place stage puts a placement blockage over the rows of each bitmap channel above the
+highest M6 VDD strap, about 8 by 5 um each, so that the repeaters go to rows that the M6 straps feed
+(`Power grid and IR drop`_). Revision D's targets are revision C's.
 
 Protocol model
 --------------
