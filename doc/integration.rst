@@ -141,18 +141,18 @@ An input port whose minimum delay of 0 needs more hold time has one hold cell of
 buffer (two or more on a few ports), so the top can drive the pins straight from its registers. The table
 gives the worst hold slack at the inputs of each group, at the fast corner with 5% OCV and 8 ps of
 uncertainty, from the project's hold report (``make hold-slack``) on the databases of run 17, on
-revision B (run 24) and on revision C (run 29), timed on the flow's own extraction.
+revision B (run 24), on revision C (run 29) and on revision D (run 34), timed on the flow's own extraction.
 
-==============  ==============  ==============  ==============  ==============
-Inputs          Frozen layout   ECO layout      Revision B      Revision C
-==============  ==============  ==============  ==============  ==============
-``ft_in``       +11.8 ps        +11.1 ps        +8.0 ps         +6.9 ps
-``m_axi_*``     +11.4 ps        +10.6 ps        +7.1 ps         +7.7 ps
-``snoop*``      +11.8 ps        +11.6 ps        +9.2 ps         +17.9 ps
-``remap_*``     +48.9 ps        +51.0 ps        +75.9 ps        +63.2 ps
-``s_axil_*``    +6.6 ps         +6.7 ps         +8.2 ps         +9.7 ps
-``scan_*``      +14.7 ps        +15.6 ps        +12.4 ps        +11.5 ps
-==============  ==============  ==============  ==============  ==============
+==============  ==============  ==============  ==============  ==============  ==============
+Inputs          Frozen layout   ECO layout      Revision B      Revision C      Revision D
+==============  ==============  ==============  ==============  ==============  ==============
+``ft_in``       +11.8 ps        +11.1 ps        +8.0 ps         +6.9 ps         +12.5 ps
+``m_axi_*``     +11.4 ps        +10.6 ps        +7.1 ps         +7.7 ps         +12.7 ps
+``snoop*``      +11.8 ps        +11.6 ps        +9.2 ps         +17.9 ps        +13.9 ps
+``remap_*``     +48.9 ps        +51.0 ps        +75.9 ps        +63.2 ps        +78.4 ps
+``s_axil_*``    +6.6 ps         +6.7 ps         +8.2 ps         +9.7 ps         +9.6 ps
+``scan_*``      +14.7 ps        +15.6 ps        +12.4 ps        +11.5 ps        +12.2 ps
+==============  ==============  ==============  ==============  ==============  ==============
 
 Revision B pads its input ports on extracted wires only, to 7 ps at FF, and then once more as sign-off reads
 them, so its inputs keep less hold in hand than the earlier layouts and take 1,660 hold cells in all against
@@ -162,7 +162,8 @@ Sign-off's own timing, on its own extraction, reads the worst input at +6.7 ps o
 (an AXI4-Lite write data bit) in the frozen layout and +6.9 ps in the ECO layout. In revision B its worst
 hold is +6.6 ps, between registers of the slot table, and every input reads more. In revision C it is +7.2
 ps, on a scan path between two of the slot table's frame registers, and every input reads more; its last
-hold stage pads against the extraction that sign-off runs (OSUNA-PME plan, Revision C). In release 1.1 the
+hold stage pads against the extraction that sign-off runs (OSUNA-PME plan, Revision C). Revision D, which
+keeps that stage, reads +7.2 ps (run 34). In release 1.1 the
 worst input was +5.7 ps in the frozen layout and +5.5 ps in the ECO layout (run 12). Flat timing at the
 top has been measured at 4 to 6 ps worse for hold inside a block than the block alone, so the top should
 keep its own hold margin at these pins. Registers behind each port group share one clock arrival within
@@ -189,7 +190,9 @@ all of them. The top's own drop at the block's pins adds to the block's, so the 
 leave the block this share. If that budget is also 2.5% a rail, measured at the bumps, the top's grid
 down to the block's pins has 0.31% (2.2 mV at 0.7 V) left on VDD and 0.99% on VSS. Revision B draws more
 and drops 2.36% on VDD and 1.51% on VSS (run 24), which leaves the top 0.14% (1.0 mV) on VDD. Revision C
-drops 2.40% on VDD and 1.50% on VSS (run 29), which leaves the top 0.10% (0.7 mV) on VDD.
+drops 2.40% on VDD and 1.50% on VSS (run 29), which leaves the top 0.10% (0.7 mV) on VDD. Revision D keeps
+cells out of the bitmap channels' top rows (OSUNA-PME plan, Power grid and IR drop) and drops 1.94% on VDD
+and 1.51% on VSS (run 34), which leaves the top 0.56% (3.9 mV) on VDD.
 
 Scan
 ----
@@ -202,7 +205,8 @@ whose QN output feeds the next scan input, so a chain of odd length inverts and 
 release 1.2, chains 6, 8, 9 and 13 have 924 registers and do not invert). In revision B, with 124 spare
 registers, chains 0 to 14 hold 926 or 927 registers, and chains 0, 1, 6, 8, 11 and 14 (927) invert. In
 revision C, with 116 spare registers, chains 0 to 14 hold 930 or 931 registers, and the chains of 931
-invert. In scan shift every SRAM is
+invert. In revision D, with 130 spare registers, chains 0 to 14 hold 954 or 955 registers, and chains 5 and
+14 (955) invert, as chain 15 does. In scan shift every SRAM is
 held off and every clock gate passes the clock. ``test_mode`` is not used inside the block. The resets'
 synchronizer flops are on the chains, so the tester controls both resets through them. A spare register
 captures 0 in every capture cycle, since its D is tied low.
@@ -216,7 +220,8 @@ layouts within 25 um of a complete cluster. The metal-only layout uses 48 of the
 complete. Revision B holds 62 clusters, 1,302 cells and 168.1 um2, placed so that every cell stays within
 25 um of a complete cluster also when a change takes the 8 clusters nearest the register unit, as the
 settle floor did (worst reach 22.9 um either way, run 24). Revision C holds 58 clusters, 1,218 cells and
-157.3 um2, with a worst reach of 22.84 um either way (run 29). Its spare map marks every spare free. Each cluster has two spare scan registers, 17 gates and its own TIEHI and TIELO cells. The gates'
+157.3 um2, with a worst reach of 22.84 um either way (run 29). Revision D holds 65 clusters, 1,300 cells
+and 165.8 um2, with a worst reach of 22.81 um either way (run 34). Their spare maps mark every spare free. Each cluster has two spare scan registers, 17 gates and its own TIEHI and TIELO cells. The gates'
 inputs are tied and their outputs are open. The spare registers are on the scan chains and clocked from
 leaves of the clk tree, with D tied low. ``make spares`` reports the spares of a layout by cell and region,
 their tie nets and the reach, and ``make handoff`` writes the spare map (osuna_pme_spares.txt) of each
@@ -271,9 +276,9 @@ clusters are all complete, so with a change list a miss is printed and fails the
 Views
 -----
 
-``make handoff`` writes revision C's views in build/handoff/c, timed with the raised extraction, with its
-spare map, in which every spare is free. The views of the earlier databases are written by ``make handoff``
-in a checkout of their release's commit.
+``make handoff`` writes revision D's views in build/handoff/d, timed with the raised extraction, with its
+spare map, in which every spare is free. The views of the earlier databases, revision C's included, are
+written by ``make handoff`` in a checkout of their release's commit.
 
 ============================  ==========================================================================
 View                          Contents
