@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=late_commit",
       "+test=late_commit +seed=2",
-      "+test=interleave,errors,abort_dependent",
+      "+test=interleave,errors,abort_dependent,abort_read_slots",
       "+test=interleave,errors,abort_dependent +seed=2",
       "+test=converge,short_final_rate,threshold_zero",
       "+test=resets,lite_reset,lite_unhandshaken",
