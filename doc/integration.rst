@@ -33,12 +33,12 @@ mean arrival at the registers, as sign-off's clock check measures it on each fin
 (``make port-skew``). The top's tree should treat the block as a sink with this insertion delay.
 
 ==========  ======  ========================  ====================  ====================  ====================  ===================
-Clock       Corner  Frozen layout (run 17)    ECO layout (run 17)   Revision B (run 24)   Revision C (run 29)   Revision D (run 31)
+Clock       Corner  Frozen layout (run 17)    ECO layout (run 17)   Revision B (run 24)   Revision C (run 29)   Revision D (run 35)
 ==========  ======  ========================  ====================  ====================  ====================  ===================
-clk         SS      251.0 ps (230 to 273)     259.0 ps              268.3 ps              283.0 ps              280.8 ps
-clk         FF      154.3 ps (139 to 170)     159.3 ps              164.5 ps              173.3 ps              176.1 ps
-lite_clk    SS      261.3 ps (259 to 266)     262.8 ps              274.4 ps              294.8 ps              268.3 ps
-lite_clk    FF      152.2 ps (151 to 154)     152.9 ps              158.8 ps              171.1 ps              155.6 ps
+clk         SS      251.0 ps (230 to 273)     259.0 ps              268.3 ps              283.0 ps              274.2 ps
+clk         FF      154.3 ps (139 to 170)     159.3 ps              164.5 ps              173.3 ps              170.6 ps
+lite_clk    SS      261.3 ps (259 to 266)     262.8 ps              274.4 ps              294.8 ps              294.3 ps
+lite_clk    FF      152.2 ps (151 to 154)     152.9 ps              158.8 ps              171.1 ps              170.9 ps
 ==========  ======  ========================  ====================  ====================  ====================  ===================
 
 Revision B's tree is its own, so a top balanced to release 1.3's views must take revision B's new latency
@@ -46,10 +46,10 @@ from its views: clk arrives 9.2 ps later at SS and 5.2 ps later at FF than in th
 layouts. Revision C's tree is its own again, and clk arrives 14.7 ps later at SS and 8.8 ps later at FF than
 in revision B and the floor steps' layout (run 29), so a top balanced to release 2.1 must take revision C's
 latency from its views. Its SRAM clocks lead the registers that drive them (56 to 97 ps at SS), inside the block.
-Revision D's tree is its own again: clk arrives 2.2 ps earlier at SS and 2.8 ps later at FF than in revision
-C, and lite_clk 26.5 and 15.5 ps earlier, so a top balanced to release 3.0 must take revision D's latency
-from its views. The other figures below are revision C's; revision D's own checks were not run for this
-release (run 32).
+Revision D's tree is its own again: clk arrives 8.8 ps earlier at SS and 2.7 ps earlier at FF than in
+revision C, and lite_clk 0.5 and 0.2 ps earlier, so a top balanced to release 3.0 must take revision D's
+latency from its views. Its port registers lie within 28.4 ps of clk's mean at SS by sign-off (run 35) and
+within 20.7 ps by the project's port-skew check.
 
 The metal-only layout keeps the ECO layout's clock tree (sign-off's frozen check, run 21), and its clock
 check gives the same means within 0.1 ps (clk 259.1 ps at SS and 159.3 ps at FF).
@@ -141,7 +141,7 @@ An input port whose minimum delay of 0 needs more hold time has one hold cell of
 buffer (two or more on a few ports), so the top can drive the pins straight from its registers. The table
 gives the worst hold slack at the inputs of each group, at the fast corner with 5% OCV and 8 ps of
 uncertainty, from the project's hold report (``make hold-slack``) on the databases of run 17, on
-revision B (run 24), on revision C (run 29) and on revision D (run 34), timed on the flow's own extraction.
+revision B (run 24), on revision C (run 29) and on revision D (run 35), timed on the flow's own extraction.
 
 ==============  ==============  ==============  ==============  ==============  ==============
 Inputs          Frozen layout   ECO layout      Revision B      Revision C      Revision D
@@ -163,7 +163,7 @@ Sign-off's own timing, on its own extraction, reads the worst input at +6.7 ps o
 hold is +6.6 ps, between registers of the slot table, and every input reads more. In revision C it is +7.2
 ps, on a scan path between two of the slot table's frame registers, and every input reads more; its last
 hold stage pads against the extraction that sign-off runs (OSUNA-PME plan, Revision C). Revision D, which
-keeps that stage, reads +7.2 ps (run 34). In release 1.1 the
+keeps that stage, reads +7.2 ps (run 35). In release 1.1 the
 worst input was +5.7 ps in the frozen layout and +5.5 ps in the ECO layout (run 12). Flat timing at the
 top has been measured at 4 to 6 ps worse for hold inside a block than the block alone, so the top should
 keep its own hold margin at these pins. Registers behind each port group share one clock arrival within
@@ -192,7 +192,7 @@ down to the block's pins has 0.31% (2.2 mV at 0.7 V) left on VDD and 0.99% on VS
 and drops 2.36% on VDD and 1.51% on VSS (run 24), which leaves the top 0.14% (1.0 mV) on VDD. Revision C
 drops 2.40% on VDD and 1.50% on VSS (run 29), which leaves the top 0.10% (0.7 mV) on VDD. Revision D keeps
 cells out of the bitmap channels' top rows (OSUNA-PME plan, Power grid and IR drop) and drops 1.94% on VDD
-and 1.51% on VSS (run 34), which leaves the top 0.56% (3.9 mV) on VDD.
+and 1.51% on VSS (run 35), which leaves the top 0.56% (3.9 mV) on VDD.
 
 Scan
 ----
@@ -221,7 +221,7 @@ complete. Revision B holds 62 clusters, 1,302 cells and 168.1 um2, placed so tha
 25 um of a complete cluster also when a change takes the 8 clusters nearest the register unit, as the
 settle floor did (worst reach 22.9 um either way, run 24). Revision C holds 58 clusters, 1,218 cells and
 157.3 um2, with a worst reach of 22.84 um either way (run 29). Revision D holds 65 clusters, 1,300 cells
-and 165.8 um2, with a worst reach of 22.81 um either way (run 34). Their spare maps mark every spare free. Each cluster has two spare scan registers, 17 gates and its own TIEHI and TIELO cells. The gates'
+and 165.8 um2, with a worst reach of 22.81 um either way (run 35). Their spare maps mark every spare free. Each cluster has two spare scan registers, 17 gates and its own TIEHI and TIELO cells. The gates'
 inputs are tied and their outputs are open. The spare registers are on the scan chains and clocked from
 leaves of the clk tree, with D tied low. ``make spares`` reports the spares of a layout by cell and region,
 their tie nets and the reach, and ``make handoff`` writes the spare map (osuna_pme_spares.txt) of each

@@ -1,5 +1,5 @@
 Run 33: revision D, static drop at the bitmap channel and gate-level starts from all ones
-======================================================================================
+=========================================================================================
 
 Run 32 left two misses on revision D's layout: a static drop of 2.67% on VDD against 2.5% a rail, and
 gate-level simulation, whose every run stopped at its start from all ones. Both were traced on a rebuild of
@@ -73,8 +73,8 @@ Setup at SS                             +46.3 ps                     +39.6 ps
 Hold at FF                              +7.0 ps                      +7.2 ps
 TT workload power                       93.16 mW                     93.59 mW
 Clock network at TT                     5.34 mW                      5.83 mW
-Port registers from clk's mean (own)    37.0 ps by sign-off          20.7 ps at SS
-Hold buffers                            not counted                  1,377, none on SRAM inputs
+Port registers from clk's mean          37.0 ps (sign-off, run 31)   20.7 ps at SS (own check)
+Hold buffers (own check)                not run                      1,377, none on SRAM inputs
 ======================================  ===========================  ===========================
 
 The clock network grew by 0.49 mW with no change to the tree's settings, within the spread of 780 to 1,430

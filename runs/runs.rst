@@ -367,3 +367,39 @@ clock tree. Area is the placed core area of cells and macros.
      - not reported
      - 17,797 (59%)
      - `32_release_4_0_signoff.rst`
+   * - 33
+     - 211ef9d to bc76084
+     - revision D's static drop traced to the feedthrough's repeaters in the port 0 bitmap channel's top rows,
+       which a keep-out clears; the bitmap model's check armed after the first edge without a mark, so
+       gate-level starts from all ones pass
+     - +39.6 (sign-off)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 from the router
+     - 17,793 (59%)
+     - `33_revision_d_ir_and_gatesim.rst`
+   * - 34
+     - bc76084
+     - make signoff from a clean clone: revision D byte for byte as run 33's; every check reported passed but
+       ir and gatesim, which failed only on pending rows left for misses that no longer occur; stopped in the
+       clocks check to free memory for run 35
+     - +39.6 (sign-off)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck
+     - 17,793 (59%)
+     - `35_release_4_0_signoff.rst`
+   * - 35
+     - 10c2489
+     - make signoff of release 4.0 from a clean clone: revision D byte for byte as run 33's; SIGNOFF OPEN with
+       28 checks passed and the two power goals open; the bench then gained abort_read_slots (3607a9e), whose
+       CI rehearsal passed
+     - +39.6 (sign-off)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck
+     - 17,793 (59%)
+     - `35_release_4_0_signoff.rst`

@@ -87,6 +87,28 @@ osuna_pme_c,setup_slack_ns,0.056673
 osuna_pme_c,synth_cells,47574
 osuna_pme_c,timed_endpoints,61484
 osuna_pme_c,wire_length_um,609220
+osuna_pme_d,bench_cycles,20600
+osuna_pme_d,bench_cycles_per_line,4
+osuna_pme_d,bench_first_pass_cycles,256
+osuna_pme_d,bench_held_pages_max,4
+osuna_pme_d,bench_hold_cycles_max,2365
+osuna_pme_d,bench_hold_cycles_mean,754
+osuna_pme_d,bench_hot_page_rounds_max,5
+osuna_pme_d,bench_interleaved_beats,3635
+osuna_pme_d,bench_snoop_hold_rate,0.5
+osuna_pme_d,cell_area_um2,10039.4
+osuna_pme_d,core_area_um2,29914.2
+osuna_pme_d,die_area_um2,31458.1
+osuna_pme_d,excepted_endpoints,8
+osuna_pme_d,exceptions,6
+osuna_pme_d,hold_slack_ns,0.007194
+osuna_pme_d,max_delays_ns,0.6
+osuna_pme_d,period_ns,0.909
+osuna_pme_d,power_mw,93.5933
+osuna_pme_d,setup_slack_ns,0.039552
+osuna_pme_d,synth_cells,49739
+osuna_pme_d,timed_endpoints,62940
+osuna_pme_d,wire_length_um,640701
 osuna_pme_eco,bench_cycles,20392
 osuna_pme_eco,bench_cycles_per_line,4
 osuna_pme_eco,bench_first_pass_cycles,256
