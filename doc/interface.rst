@@ -199,8 +199,8 @@ Order and rate:
   AW order.
 - ``BREADY`` is high outside reset. Write responses may return in any order.
 - Up to 256 lines are in flight at once, one for each buffer entry.
-- The sustained rate needs the fabric's read plus write latency to stay under about 900 cycles, and under
-  about 100 cycles where pages re-copy only two or three lines a round (OSUNA-PME plan, Copy pipeline).
+- The sustained rate needs the fabric's read plus write latency to stay under a bound that falls with the
+  number of lines that pages re-copy a round (OSUNA-PME plan, Copy pipeline).
 - Between two rounds of one page, all of the first round's reads and writes have completed, so two
   copies of one line are never in flight together.
 

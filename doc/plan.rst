@@ -337,12 +337,27 @@ The slots give out first where pages re-copy few lines a round. A round starts o
 write of the round before has completed and SETTLE cycles have passed, and a final copy waits for one of
 HOLDS hold contexts, so a page that re-copies r lines a round gives the engine r lines once in every read
 plus write latency, SETTLE and count, and SLOTS such pages keep the engine busy only while SLOTS x 4 x r
-cycles exceed that by a margin for rounds that end together. With 43 slots and SETTLE 64, the rate holds
-while the read plus write latency stays under about 900 cycles where pages re-copy four lines or more a
-round, and under about 100 cycles where they re-copy two or three, as with THRESHOLD 1 or 2 and host writes
-on few lines. The bench holds four cycles a line at 900 cycles with six lines a round, and gives 4.003 cycles a
-line at 950 and 4.13 at 1,010, where the copy buffer gives out. With two or three lines a round it gives up
-to 4.023 from 200 cycles on (run 31).
+cycles exceed that. The scan, the count and the row read take about 30 cycles, and rounds that end together
+take more, so the latency must stay about 30 cycles under SLOTS x 4 x r - SETTLE for rounds of one line and
+about 100 under it for longer rounds. With 43 slots and SETTLE 64 the rate holds within these read plus
+write latencies:
+
+========================  ===============================  ==================================
+Lines re-copied a round   43 x 4 x r - 64 (cycles)          Rate holds under about (cycles)
+========================  ===============================  ==================================
+1                         108                              80
+2                         280                              180
+3                         452                              350
+4                         624                              520
+5                         796                              700
+6                         968                              870
+7 or more                 1,140 or more                    900, where the copy buffer gives out
+========================  ===============================  ==================================
+
+One line a round comes with THRESHOLD 0 or 1 and host writes on one line of a page, and two or three with
+THRESHOLD 1 or 2 and writes on few lines. The figures are estimates. The bench holds four cycles a line at
+900 cycles with six lines a round, and gives 4.003 cycles a line at 950 and 4.13 at 1,010. With two or three
+lines a round it gives up to 4.023 from 200 cycles on (run 31).
 
 Scheduler and hold rate
 -----------------------
