@@ -1,6 +1,7 @@
 # Patched copies of rtl/ and tb/: the settle floor's for revision B, the floor steps' for the fixes' new tests,
-# revision C's, which take the settle floor's, the floor steps' and the fixes' patches in that order, and
-# revision D's, which take the mends' patches after those
+# revision C's, which take the settle floor's, the floor steps' and the fixes' patches in that order,
+# revision D's, which take the mends' patches after those, and revision E's, which take the round order's
+# patches last
 
 # patched copies
 # Copies of rtl/ and tb/ in a folder with patches applied in order: folder, design file, the copies that it
@@ -23,7 +24,7 @@ endef
 
 # The patches are written by hand, so make stops with the name of a missing one.
 SOURCE_PATCHES := $(addprefix eco/,settle_floor_rtl.patch settle_floor_tb.patch floor_steps_rtl.patch floor_steps_tb.patch \
-    fixes_rtl.patch fixes_tb.patch mends_rtl.patch mends_tb.patch)
+    fixes_rtl.patch fixes_tb.patch mends_rtl.patch mends_tb.patch order_rtl.patch order_tb.patch)
 
 $(SOURCE_PATCHES):
 	@echo "$@ does not exist: the patched sources need it, and make cannot build it"; exit 1
@@ -70,10 +71,10 @@ $(FIXES_DIR)/inputs.sha: $(wildcard rtl/* tb/*) $(FIXES_PATCHES) $(FIXES_DESIGN)
 $(FIXES_SOURCES): $(FIXES_DIR)/inputs.sha
 	$(call patched_copies,$(FIXES_DIR),$(FIXES_DESIGN),$(FIXES_RTL_FILES) $(FIXES_BENCH_FILES),$(FIXES_PATCHES))
 
-# mends, revision D's function
+# mends, revision D's function, on which the round order's new test is seen to fail
 MENDS_DIR := build/mends
 MENDS_DESIGN := eco/mends.json
-MENDS_PATCHES := $(SOURCE_PATCHES)
+MENDS_PATCHES := $(wordlist 1,8,$(SOURCE_PATCHES))
 MENDS_RTL_FILES := $(shell jq -r '.files[]' $(MENDS_DESIGN))
 MENDS_BENCH_FILES := $(shell jq -r '.bench.files[]' $(MENDS_DESIGN))
 MENDS_SOURCES := $(MENDS_DIR)/sources.sha
@@ -84,8 +85,23 @@ $(MENDS_DIR)/inputs.sha: $(wildcard rtl/* tb/*) $(MENDS_PATCHES) $(MENDS_DESIGN)
 $(MENDS_SOURCES): $(MENDS_DIR)/inputs.sha
 	$(call patched_copies,$(MENDS_DIR),$(MENDS_DESIGN),$(MENDS_RTL_FILES) $(MENDS_BENCH_FILES),$(MENDS_PATCHES))
 
-.PHONY: floor-sources steps-sources fixes-sources mends-sources
+# round order, revision E's function
+ORDER_DIR := build/order
+ORDER_DESIGN := eco/order.json
+ORDER_PATCHES := $(SOURCE_PATCHES)
+ORDER_RTL_FILES := $(shell jq -r '.files[]' $(ORDER_DESIGN))
+ORDER_BENCH_FILES := $(shell jq -r '.bench.files[]' $(ORDER_DESIGN))
+ORDER_SOURCES := $(ORDER_DIR)/sources.sha
+
+$(ORDER_DIR)/inputs.sha: $(wildcard rtl/* tb/*) $(ORDER_PATCHES) $(ORDER_DESIGN) FORCE
+	$(call content_stamp,)
+
+$(ORDER_SOURCES): $(ORDER_DIR)/inputs.sha
+	$(call patched_copies,$(ORDER_DIR),$(ORDER_DESIGN),$(ORDER_RTL_FILES) $(ORDER_BENCH_FILES),$(ORDER_PATCHES))
+
+.PHONY: floor-sources steps-sources fixes-sources mends-sources order-sources
 floor-sources: $(FLOOR_SOURCES)
 steps-sources: $(STEPS_SOURCES)
 fixes-sources: $(FIXES_SOURCES)
 mends-sources: $(MENDS_SOURCES)
+order-sources: $(ORDER_SOURCES)
