@@ -515,3 +515,64 @@ were then reviewed in the same way, by a reviewer with no part in them.
        gets a stage and what it goes ahead of (interface, Pre-copy).
      - The bench's abort_dependent and short_final_rate tests.
 
+
+Revision E (release 5.0)
+------------------------
+
+One fault was found in revision D, in the next-round stages that G8 and G11 brought. Its mend (OSUNA-PME
+plan, Revision E) changes which round a final copy sets aside, so the changed plan and interface were then
+reviewed in the same way, by a reviewer with no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G13
+     - SETTLE 400, THRESHOLD 65, ROUND_LIMIT 0 and no host writes, 14 descriptors pushed with CTRL[0]
+       clear and then CTRL[0] set. Page 0's final copy comes while page 4 issues and the four stages hold
+       the rows of pages 5 to 8. The final copy sets aside page 5's round, which is read again as the
+       youngest, so pages 6 and 8 to 12 start first and page 5 only once the queue runs dry. With the
+       queue kept fed, one page was passed over by 112 pages pushed after it.
+     - high
+     - The round prepared last is set aside, once its row is held, and a resume stack gives it back
+       before any round of the ready FIFO, so rounds keep the ready FIFO's order (plan, Scheduler and hold
+       rate).
+     - The bench's round_order test.
+   * - G14
+     - A 64-line first pass issues while three stages hold rounds and the fourth is still reading. A final
+       copy that may set aside only a held round, and waits for a stage to free otherwise, waits for the
+       whole first pass, about 250 cycles.
+     - medium
+     - The set-aside is tried in the cycle after each command of the round issuing while it has four
+       lines or more to go, so it happens once the youngest row is held, within about ten cycles.
+     - Not covered by a test of its own.
+   * - G15
+     - Three final copies ask for stages within three cycles while a long round issues. Two rounds fill
+       the two resume entries, and the text did not say what the third final copy does.
+     - medium
+     - A final copy that would need a third entry waits for the first stage that frees, no later than the
+       end of the round issuing (plan and interface).
+     - Not covered by a test of its own.
+   * - G16
+     - The interface let a final copy set a round aside while another final copy issued, said that a
+       final copy waits for the next round to start where a stage can free sooner, and put a set-aside
+       round before any other where a waiting final copy still goes first.
+     - low
+     - The interface states the plan's condition, the first stage that frees, and "before any other round".
+     - Not covered by a test of its own.
+   * - G17
+     - SETTLE_MIN written 0 between two assignments shortens the second page's settle wait, so its first
+       pass starts first, against "with SETTLE unchanged, first passes start in push order".
+     - low
+     - The interface states the rule for an unchanged settle interval in use.
+     - Not covered by a test of its own.
+   * - G18
+     - An error on a slot whose round waits in the resume entries had no rule in the plan.
+     - low
+     - The error drops the entry, as it drops a row held in a stage (plan, Scheduler and hold rate).
+     - Not covered by a test of its own.

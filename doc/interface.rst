@@ -425,13 +425,21 @@ Each page goes through the following, with up to SLOTS pages in slots at once:
    copied, their writes complete, and the remap is sent. The hold ends in the cycle after the remap
    handshake.
 
-The engine issues one round at a time: final copies of held pages first, then the page that has waited
-longest past its round barrier. A final copy's bitmap rows are read and held seven cycles after it gets one
-of the four next-round stages, at once where a stage is idle. It then goes ahead of every round that has not
-started, and takes over the round issuing where that round has two lines or more to go, which resumes after
-it. Without an idle stage it gets one when the next round starts, or at once where the round issuing has four
-lines or more to go. A final copy or a re-copy round with no line to copy takes no turn of the engine. With
-the engine free, a page's first pass takes 256 cycles.
+The engine issues one round at a time: final copies of held pages first, then the page that has waited longest
+past its round barrier. Rounds other than final copies start in the order in which the engine finds their
+pages ready: past the round barrier with lines to copy or, for a first pass, past the settle interval after
+going live. The slot scan finds a page within SLOTS / 8 cycles and a re-copy round's count takes a few more,
+so two pages that become ready within about ten cycles of one another may start in either order. While the
+settle interval in use does not change, first passes start in push order.
+
+A final copy's bitmap rows are read and held seven cycles after it gets one of the four next-round stages, at
+once where a stage is idle. It then goes ahead of every round that has not started, and takes over the round
+issuing where that round has two lines or more to go, which resumes after it. Without an idle stage it gets
+the first stage that frees. It gets one sooner where the round issuing is not a final copy and has four lines
+or more to go: it then takes the stage of the round picked last, within about ten cycles, and that round is
+prepared again before any other round and keeps its place. At most two rounds wait to be prepared again this
+way, and a final copy that would need a third waits for a stage to free. A final copy or a re-copy round with
+no line to copy takes no turn of the engine. With the engine free, a page's first pass takes 256 cycles.
 
 At the remap handshake, each line of the destination holds the data of the last host write to that line
 that was accepted before the hold began, or the source's data where there was none, with its poison.

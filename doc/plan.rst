@@ -389,7 +389,9 @@ its ready flag. A re-copy round has at least THRESHOLD lines, which may be none 
 have none, one or two, while a round of one line lasts four cycles. Four stages therefore prepare rounds
 side by side (design review G8). An idle stage picks at once, one stage a cycle, final copies first, then
 rounds set aside, then the ready FIFO. The round that goes next is the oldest held row, with any final copy
-ahead of every round, and a held row never waits for an older stage that is still reading. With rounds of
+ahead of every round. Every row read takes the same seven cycles, so the stages hold their rounds' rows in
+the order in which they picked them, and rounds start in the ready FIFO's order, which is the order in which
+the scan and the count found their pages ready. With rounds of
 one line back to back, each stage is due again sixteen cycles after its last row swap and holds its next
 row eight cycles after it, so a row read lost in each stage to an empty row or to a failed state check still
 leaves the engine busy. For example, rounds of one line swap in at cycles 100, 104, 108 and 112 from stages
@@ -409,12 +411,21 @@ in the stage drops the row, as for any round that a stage holds. The round must 
 example, a round issues line 10 at cycle 1,000 and a one-line final copy is ready. The final copy's line
 issues at 1,004 and the round's line 11 at 1,008.
 
-A final copy that finds no idle stage waits until one frees, except that the prepared round that would go
-next is set aside for it while the round issuing is not a final copy and has four lines to go. The set-aside
-round's row is dropped, and the round goes to a resume FIFO of two entries with its slot and next line, to
-be read again once a stage is free. The final copy then takes the round issuing over once prepared. A final
-copy therefore waits for at most a short round issuing, the rounds that start before its row is held, and
-holds grow by that wait.
+A final copy that finds no idle stage takes the first stage that frees, except that the round prepared last is
+set aside for it while the round issuing is not a final copy and has four lines or more to go. The round
+prepared last is the round picked last from the resume stack or the ready FIFO, and it is set aside in the
+cycle after one of the issuing round's commands, once its row is held, so within about ten cycles of the final
+copy's request. The set-aside round's row is dropped, and the round goes to a resume stack of two entries with
+its slot and next line, to be read again before any round of the ready FIFO once a stage is free. An error
+reported for its slot drops the entry, as it drops a row held in a stage. The final copy then takes the round
+issuing over once prepared. Every round still held is older than the one set aside and every round still to be
+picked is younger, so the set-aside round keeps its place. A second round set aside before the first is read
+again was prepared before it, so the stack gives back the last one first. With both entries taken, a third
+final copy waits for the first stage that frees, which comes no later than the end of the round issuing.
+Setting aside the round that goes next would not work. It would be read again after rounds that were prepared
+meanwhile, and with the queue fed it could be set aside again at each final copy, so a page could wait for as
+long as pages were pushed. A final copy therefore waits for at most a short round issuing, the rounds that
+start before its row is held, and holds grow by that wait.
 
 Holding several pages does not lower the snoop rate further. At the sustained rate some page is held
 in most cycles even with one context (the design review's R4 found the same), so the ports are in checked
@@ -1471,6 +1482,32 @@ ps later than on the tree stage's estimates. The hold stages after detailed rout
 extracted wires. The place stage puts a placement blockage over the rows of each bitmap channel above the
 highest M6 VDD strap, about 8 by 5 um each, so that the repeaters go to rows that the M6 straps feed
 (`Power grid and IR drop`_). Revision D's targets are revision C's.
+
+Revision E
+----------
+
+Revision E is a new base-layer build of revision D's function with one change to the scheduler. A final copy
+that finds no idle next-round stage takes the stage of the round prepared last, and that round is read again
+before any other, so rounds keep the ready FIFO's order (`Scheduler and hold rate`_). The change is in the
+slot table's next-round stages and comes, as revision D's mends did, as an RTL patch (eco/order_rtl.patch)
+and a testbench patch (eco/order_tb.patch), applied after revision D's (eco/sources.mk, design file
+eco/order.json). It is laid out as a new base-layer build rather than as a metal-only change on revision D's
+spares.
+
+The layout is built in build/osuna_pme_e by revision B's flow and settings with revision D's own settings
+(reve/reve.mk): revision C's last hold stage, detailed routing from 50 ps short of hold on global routes, and
+the bitmap channels' keep-out. Sign-off holds ports, pins, pin order and outline against revision B's DEF
+(signoff/osuna_pme_e.toml), so the expander top keeps release 2.1's abstract. Revision E's targets are
+revision D's.
+
+Two settings are revision E's own. On this netlist the SRAM group taps cannot be placed by the lead at the
+slow corner alone (`Clock taps`_). The east copy buffer pair's earliest driver at the fast corner, a read data
+register on another branch, then led the pair by only 15.6 ps, and the next buffer up the branch gave the
+pair up to 196 ps at the slow corner, enough to put hold buffers on all its outputs. The tree stage therefore
+takes, for each tap, the tree net within 80 um whose own arrival leads the earliest driver by 60 to 100 ps at
+the fast corner, and a buffer of the tap's kind at that net's nearest pin drives the wire to the tap. The
+stage on extracted wires also repairs setup to 35 ps rather than 5, since with 5 ps a settle deadline path
+of the slot table was left at +14.5 ps (run 36).
 
 Protocol model
 --------------
