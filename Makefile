@@ -83,20 +83,20 @@ endef
 -include flow/layout.mk
 
 # kit update (flow/kit_update.mk), the patched sources (eco/sources.mk), and the base-layer builds: revision B
-# (revb/revb.mk), whose layout the expander top keeps the abstract of, revision C (revc/revc.mk), and
-# revision D (revd/revd.mk), the layout that goes to the top. The kit-update ECO (eco/eco.mk), the metal-only
-# changes (metal/metal.mk, eco/settle_floor.mk, eco/floor_steps.mk and eco/floor_steps_bench.mk) and their
-# configurations are no longer built: they run at commit 0cf0797. Revision C's layout and the fixes' bench
-# checks (eco/fixes_bench.mk) are no longer built either: they run at commit 5ad44a1.
+# (revb/revb.mk), whose layout the expander top keeps the abstract of, and revision E (reve/reve.mk), the
+# layout that goes to the top. The kit-update ECO (eco/eco.mk), the metal-only changes (metal/metal.mk,
+# eco/settle_floor.mk, eco/floor_steps.mk and eco/floor_steps_bench.mk) and their configurations are no
+# longer built: they run at commit 0cf0797. Revision C's layout and the fixes' bench checks (eco/fixes_bench.mk)
+# run at commit 5ad44a1, and revision D's (revd/revd.mk, eco/mends_bench.mk) at commit a854c09.
 -include flow/kit_update.mk
 include eco/sources.mk
 include revb/revb.mk
-include revd/revd.mk
-include eco/mends_bench.mk
+include reve/reve.mk
+include eco/order_bench.mk
 
 # hand-off views of the layout that goes to the expander top
 .PHONY: handoff
-handoff: $(VIEW_DIR)/d/all
+handoff: $(VIEW_DIR)/e/all
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -231,15 +231,15 @@ vt-share: $(NETLIST) $(VT_DEF)
 	$(TCLSH) scripts/vt_share.tcl $(VT_DEF)
 
 # sign-off
-# Revision D, the layout that goes to the expander top, judged by the sign-off command and then by the
+# Revision E, the layout that goes to the expander top, judged by the sign-off command and then by the
 # project's own checks. Every part runs, and any failure fails the target. Revision B's layout is built as
-# the base whose ports, pins, pin order and outline revision D keeps ([frozen] in its configuration), and is
+# the base whose ports, pins, pin order and outline revision E keeps ([frozen] in its configuration), and is
 # first compared with release 2.1's by its sha256.
 SIGNOFF_FLAGS := --record
 
 # every file that the configuration names, for sign-off runs started by hand (such as --release)
-SIGNOFF_INPUTS := $(B_DIR)/7_final.def $(MENDS_SOURCES) $(D_NETLIST) $(D_DIR)/7_final.def $(D_DIR)/7_final.gds \
-    $(D_DIR)/7_final.v
+SIGNOFF_INPUTS := $(B_DIR)/7_final.def $(ORDER_SOURCES) $(E_NETLIST) $(E_DIR)/7_final.def $(E_DIR)/7_final.gds \
+    $(E_DIR)/7_final.v
 
 .PHONY: signoff-inputs
 signoff-inputs: $(SIGNOFF_INPUTS)
@@ -247,8 +247,8 @@ signoff-inputs: $(SIGNOFF_INPUTS)
 signoff: $(SIGNOFF_INPUTS)
 	status=0; \
 	$(MAKE) released-layouts || status=1; \
-	$(SIGNOFF_RUN) $(D_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_d || status=1; \
-	$(MAKE) d-checks || status=1; \
+	$(SIGNOFF_RUN) $(E_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_e || status=1; \
+	$(MAKE) e-checks || status=1; \
 	exit $$status
 
 # Revision B's DEF, the base layers of release 2.1 (run 24), as FILE=SHA256
@@ -294,25 +294,25 @@ signoff-early: $(BUILD_DIR)/$(LAST_STAGE).def
 
 # continuous integration
 ci:
-	$(MAKE) mends-sources kit-update
+	$(MAKE) order-sources kit-update
 	status=0; \
-	$(SIGNOFF_RUN) $(D_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP)_d.ci \
-	  > build/signoff_d_ci.log 2>&1 & function=$$!; \
+	$(SIGNOFF_RUN) $(E_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP)_e.ci \
+	  > build/signoff_e_ci.log 2>&1 & function=$$!; \
 	$(MAKE) ci-layout > build/ci_layout.log 2>&1 || status=1; \
 	wait $$function || status=1; \
-	cat build/signoff_d_ci.log build/ci_layout.log; \
+	cat build/signoff_e_ci.log build/ci_layout.log; \
 	exit $$status
 
-# the layout part of CI, beside the function checks: revision D's flow to placement, with the placed checks,
+# the layout part of CI, beside the function checks: revision E's flow to placement, with the placed checks,
 # the equivalence proof of the placed netlist, the early sign-off, the floorplan check and the SLVT share
 .PHONY: ci-layout
 ci-layout:
-	$(MAKE) d-place
-	$(MAKE) check-placed PLACED_DB=$(D_DIR)/4_place.odb PLACED_LOG=$(D_DIR)/check_placed.log
-	$(MAKE) equiv-d-place
-	$(MAKE) d-early
-	$(MAKE) check-floorplan FLOORPLAN_DB=$(D_DIR)/4_place.odb
-	$(MAKE) vt-share VT_DEF=$(D_DIR)/4_place.def NETLIST=$(D_NETLIST)
+	$(MAKE) e-place
+	$(MAKE) check-placed PLACED_DB=$(E_DIR)/4_place.odb PLACED_LOG=$(E_DIR)/check_placed.log
+	$(MAKE) equiv-e-place
+	$(MAKE) e-early
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(E_DIR)/4_place.odb
+	$(MAKE) vt-share VT_DEF=$(E_DIR)/4_place.def NETLIST=$(E_NETLIST)
 
 # scan shift, four-state reset and port skew checks
 DFT_DIR := build/dft
@@ -565,7 +565,7 @@ power-groups:
 
 # a budget whose total is under revision C's power, a budget without the spares, and revision C's instance
 # table without the copy engine's rows
-POWER_CASE_DIR := build/signoff/$(TOP)_d
+POWER_CASE_DIR := build/signoff/$(TOP)_e
 
 power-groups-bad-inputs: CASES_DIR := $(POWER_DIR)/cases
 power-groups-bad-inputs:

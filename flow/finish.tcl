@@ -15,7 +15,11 @@ extract_parasitics -ext_model_file $extraction_rules
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-repair_hold_extracted $extraction_rules 5 $extracted_hold_margin
+set setup_margin 5
+if {[info exists extracted_setup_margin]} {
+  set setup_margin $extracted_setup_margin
+}
+repair_hold_extracted $extraction_rules $setup_margin $extracted_hold_margin
 
 # Fill
 # Plain fillers only, since decap cells dropped in after routing can break spacing to the wires. Each

@@ -108,6 +108,15 @@ global_connect
 # keeps the macros' 50 ps input hold from taking hold cells at the fast corner, where it shrinks to about
 # half. Leaf buffers of the branch that are left without a load are removed. A second pass corrects the
 # wire delay that the move changed.
+#
+# Where the earliest driver at the fast corner sits on another branch than at the slow one, the lead there
+# can shrink to a quarter, and the next buffer up a branch adds 60 to 130 ps, so that a tap that leads too
+# little at its leaf leads its macros' outputs into hold misses one level up. A revision may therefore set
+# macro_fast_lead and macro_fast_lead_max. The tap then goes to the ungated tree net within macro_fast_reach
+# whose arrival puts the lead at the fast corner nearest the middle of that window, with the lead at the slow
+# corner still met, or up its branch as above where no net does. A buffer of the tap's kind at that net's
+# nearest pin drives the wire to the tap, so that the net keeps its load and its other sinks their clock. A
+# tap moved so stays on its net in the second pass.
 set macro_lead 55.0
 
 proc tap_arrival {members} {
@@ -135,6 +144,80 @@ proc first_driver_arrival {members} {
     }
   }
   return $first
+}
+
+proc tap_early {members} {
+  set latest {}
+  foreach iterm $members {
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_min_rise]
+    if {$latest eq {} || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc first_driver_early {members} {
+  set first {}
+  foreach iterm $members {
+    set cell [get_cells [[$iterm getInst] getName]]
+    foreach start [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only] {
+      if {[get_property $start is_register_clock] && [get_property $start instance] ne $cell} {
+        set arrival [get_property $start arrival_min_rise]
+        if {$first eq {} || $arrival < $first} {
+          set first $arrival
+        }
+      }
+    }
+  }
+  return $first
+}
+
+proc net_early {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_min_rise]
+    }
+  }
+  return [get_property [get_ports [[lindex [$net getBTerms] 0] getName]] arrival_min_rise]
+}
+
+proc nearest_pin {net x y} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$found && ($best eq {} || abs($pin_x - $x) + abs($pin_y - $y) < [lindex $best 2])} {
+      set best [list $pin_x $pin_y [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+    }
+  }
+  return [lrange $best 0 1]
+}
+
+proc window_net {buffer members net target delay} {
+  set fast_delay [expr {[tap_early $members] - [net_early $net]}]
+  set fast_driver [first_driver_early $members]
+  set middle [expr {($::macro_fast_lead + $::macro_fast_lead_max) / 2.0}]
+  lassign [[$buffer findITerm A] getAvgXY] found x y
+  set best [list $net {}]
+  foreach name $::tree_net_names {
+    set candidate [$::block findNet $name]
+    if {$candidate eq "NULL" || [pin_distance $candidate $x $y] > $::macro_fast_reach * $::dbu} {
+      continue
+    }
+    set fast_lead [expr {$fast_driver - [net_early $candidate] - $fast_delay}]
+    if {[net_arrival $candidate] + $delay > $target || $fast_lead < $::macro_fast_lead
+        || $fast_lead > $::macro_fast_lead_max} {
+      continue
+    }
+    set score [expr {abs($fast_lead - $middle)}]
+    if {[lindex $best 1] eq {} || $score < [lindex $best 1]} {
+      set best [list $candidate $score $fast_lead [nearest_pin $candidate $x $y]]
+    }
+  }
+  if {[lindex $best 1] ne {}} {
+    puts [format "Tap %-28s on %s, lead %.1f ps at FF" [$buffer getName] [[lindex $best 0] getName] [lindex $best 2]]
+  }
+  return $best
 }
 
 proc net_buffer {net} {
@@ -167,6 +250,27 @@ proc remove_idle_buffers {net} {
   }
 }
 
+# The tree's nets above the taps. Moves remove idle buffers and their nets, so they are found again by name.
+set tap_buffers {}
+foreach {buffer members} $macro_taps {
+  lappend tap_buffers [$buffer getName]
+}
+set tree_net_names {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend tree_net_names [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
+        && [lsearch -exact $tap_buffers [$inst getName]] < 0 && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+set fast_moved {}
 foreach pass {1 2} {
   foreach {buffer members} $macro_taps {
     set input [$buffer findITerm A]
@@ -174,13 +278,39 @@ foreach pass {1 2} {
     set target [expr {[first_driver_arrival $members] - $macro_lead}]
     set delay [expr {[tap_arrival $members] - [net_arrival $net]}]
     set best {}
-    foreach candidate [branch_nets $net] {
-      set miss [expr {[net_arrival $candidate] + $delay - $target}]
-      if {$best eq {} || ($miss <= 0.0 && ([lindex $best 1] > 0.0 || $miss > [lindex $best 1]))} {
-        set best [list $candidate $miss]
+    if {[info exists macro_fast_lead] && $pass == 1} {
+      set best [window_net $buffer $members $net $target $delay]
+    } elseif {[info exists macro_fast_lead] && [lsearch -exact $fast_moved [$buffer getName]] >= 0} {
+      continue
+    }
+    if {[lindex $best 1] ne {}} {
+      lappend fast_moved [$buffer getName]
+    }
+    if {[lindex $best 1] eq {}} {
+      set best {}
+      foreach candidate [branch_nets $net] {
+        set miss [expr {[net_arrival $candidate] + $delay - $target}]
+        if {$best eq {} || ($miss <= 0.0 && ([lindex $best 1] > 0.0 || $miss > [lindex $best 1]))} {
+          set best [list $candidate $miss]
+        }
       }
     }
-    if {[lindex $best 0] ne $net} {
+    if {[lindex $best 0] ne $net && [lindex $best 3] ne {}} {
+      set feed [odb::dbInst_create $block $tap_master [$buffer getName]_feed]
+      set feed_net [odb::dbNet_create $block [$buffer getName]_feed_clock]
+      $feed_net setSigType CLOCK
+      [$feed findITerm A] connect [lindex $best 0]
+      [$feed findITerm Y] connect $feed_net
+      lassign [lindex $best 3] feed_x feed_y
+      $feed setLocation $feed_x $feed_y
+      $feed setPlacementStatus PLACED
+      $feed setDoNotTouch 1
+      $buffer setDoNotTouch 0
+      $input disconnect
+      $input connect $feed_net
+      $buffer setDoNotTouch 1
+      remove_idle_buffers $net
+    } elseif {[lindex $best 0] ne $net} {
       $buffer setDoNotTouch 0
       $input disconnect
       $input connect [lindex $best 0]
@@ -193,6 +323,10 @@ foreach pass {1 2} {
 foreach {buffer members} $macro_taps {
   puts [format "Tap %-28s clock %.1f ps, earliest driver %.1f ps at SS" [$buffer getName] \
     [tap_arrival $members] [first_driver_arrival $members]]
+  if {[info exists macro_fast_lead]} {
+    puts [format "Tap %-28s clock %.1f ps, earliest driver %.1f ps at FF (early arrivals)" [$buffer getName] \
+      [tap_early $members] [first_driver_early $members]]
+  }
 }
 global_connect
 

@@ -60,8 +60,8 @@ BASE_POWER_BUDGET := $(BASE_SCRIPT_DIR)/power_budget.txt
 
 # Every rule of one base-layer build: the revision's letter in capitals and in lower case. It reads
 # REVISION_DIR, REVISION_NETLIST, REVISION_SOURCES, REVISION_RTL_FILES, REVISION_SIGNOFF_CONFIG,
-# REVISION_HOLD_SPEF, REVISION_ROUTE_HOLD_GATE and REVISION_CHANNEL_TOP_KEEPOUT with the capital letter in place
-# of REVISION.
+# REVISION_HOLD_SPEF, REVISION_ROUTE_HOLD_GATE, REVISION_CHANNEL_TOP_KEEPOUT, REVISION_MACRO_FAST_LEAD and
+# REVISION_EXTRACTED_SETUP_MARGIN with the capital letter in place of REVISION.
 define base_layer_build
 $(eval $(call banned_cell_synthesis,$($(1)_DIR)/synth,$($(1)_SOURCES),$($(1)_RTL_FILES),$($(1)_NETLIST)))
 
@@ -94,7 +94,7 @@ $($(1)_DIR)/4_place.odb $($(1)_DIR)/4_place.def $($(1)_DIR)/4_place.v &: $($(1)_
 
 $($(1)_DIR)/5_cts.odb: $($(1)_DIR)/4_place.odb $(BASE_SCRIPT_DIR)/cts.tcl $(BASE_SCRIPT_DIR)/clock_power.tcl $(CLOCK_COMMON) \
     $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/scan_registers.tcl $(BASE_ROUTE_COMMON)
-	$$(call base_stage,$($(1)_DIR),$(BASE_SCRIPT_DIR)/cts.tcl)
+	$$(call base_stage,$($(1)_DIR),$(BASE_SCRIPT_DIR)/cts.tcl,$(if $($(1)_MACRO_FAST_LEAD),MACRO_FAST_LEAD='$($(1)_MACRO_FAST_LEAD)'))
 	@BUILD_DIR=$($(1)_DIR) NETLIST=$($(1)_NETLIST) REVISION_SETTINGS=$(BASE_SETTINGS) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
 	  STAGE_DB=$$@ CLOCK_POWER_BUDGET=$(CLOCK_POWER_BUDGET) CLOCK_POWER_SCALE_BASE=$(CLOCK_POWER_SCALE_BASE) \
 	  $$(PNR) $(BASE_SCRIPT_DIR)/clock_power.tcl > $($(1)_DIR)/clock_power.log 2>&1; status=$$$$?; \
@@ -111,7 +111,7 @@ $($(1)_DIR)/5_1_fast_hold.odb: $($(1)_DIR)/5_route.odb $(FLOW_DIR)/fast_hold.tcl
 
 $($(1)_DIR)/6_final.odb $($(1)_DIR)/6_final.def $($(1)_DIR)/6_final.v &: $($(1)_DIR)/5_1_fast_hold.odb $(FLOW_DIR)/finish.tcl \
     $(BASE_ROUTE_COMMON)
-	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/finish.tcl)
+	$$(call base_stage,$($(1)_DIR),$(FLOW_DIR)/finish.tcl,$(if $($(1)_EXTRACTED_SETUP_MARGIN),EXTRACTED_SETUP_MARGIN=$($(1)_EXTRACTED_SETUP_MARGIN)))
 
 # hold at FF as sign-off reads it, padded by ECO where it misses, on the parasitics that REVISION_HOLD_SPEF
 # names where a revision gives them

@@ -24,3 +24,15 @@ if {[info exists ::env(ROUTE_HOLD_GATE)]} {
 if {[info exists ::env(CHANNEL_TOP_KEEPOUT)]} {
   set channel_top_keepout $::env(CHANNEL_TOP_KEEPOUT)
 }
+
+# A revision may ask the tree stage for a window of lead of the SRAM group taps at the fast corner, in ps,
+# and the reach in um within which a tap may find its net, where its make rules say why.
+if {[info exists ::env(MACRO_FAST_LEAD)]} {
+  lassign $::env(MACRO_FAST_LEAD) macro_fast_lead macro_fast_lead_max macro_fast_reach
+}
+
+# A revision may ask the stage on extracted wires to repair setup to a wider margin than 5 ps, where its make
+# rules say why.
+if {[info exists ::env(EXTRACTED_SETUP_MARGIN)]} {
+  set extracted_setup_margin $::env(EXTRACTED_SETUP_MARGIN)
+}
