@@ -198,6 +198,11 @@ proc is_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
+# Repair may rebuffer a scan net with inverters, so a scan path passes through inverters as well.
+proc in_scan_path {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
 proc area_um2 {master} {
   expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}
 }
@@ -421,7 +426,7 @@ proc scan_source {net} {
     if {[[$inst getMaster] isSequential]} {
       return "ok"
     }
-    if {![is_buffer $inst]} {
+    if {![in_scan_path $inst]} {
       return "driven by [pin_name $driver]"
     }
     set net [[lindex [signal_iterms $inst INPUT] 0] getNet]
@@ -448,7 +453,7 @@ proc scan_sinks {net} {
       }
       if {[[$load getMTerm] getName] eq "SI" && [[$inst getMaster] isSequential]} {
         incr good
-      } elseif {[is_buffer $inst]} {
+      } elseif {[in_scan_path $inst]} {
         foreach output [signal_iterms $inst OUTPUT] {
           lappend pending [$output getNet]
         }
