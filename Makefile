@@ -525,10 +525,10 @@ spares:
 	  grep -q '^SPARES FAIL' $(SPARE_DIR)/spares.log || echo "SPARES FAIL: no verdict in $(SPARE_DIR)/spares.log"; \
 	  exit 1
 
-# a cluster without its XOR gate, taken from the cluster farthest from the others, and a spare NAND input off
-# its tie net; the frozen layout with the 8 clusters nearest the register unit taken, which leaves cells beyond
-# the reach
-SPARE_CASES := spare_cluster_missing_cell spare_input_untied
+# a cluster without its XOR gate, taken from the cluster farthest from the others, a spare NAND input off its
+# tie net, and a spare register whose scan input comes from its cluster's NAND gate; the frozen layout with the
+# 8 clusters nearest the register unit taken, which leaves cells beyond the reach
+SPARE_CASES := spare_cluster_missing_cell spare_input_untied spare_scan_from_logic
 
 spares-bad-inputs: CASES_DIR := $(SPARE_DIR)/cases
 spares-bad-inputs:
@@ -540,6 +540,7 @@ spares-bad-inputs:
 	done
 	$(call must_fail,spares SPARE_DB=$(CASES_DIR)/spare_cluster_missing_cell.odb SPARE_DIR=$(CASES_DIR)/spare_cluster_missing_cell,spare_cluster_missing_cell,^SPARES FAIL: .*incomplete clusters? \(.*spare_[0-9]+: xor2 missing.*\))
 	$(call must_fail,spares SPARE_DB=$(CASES_DIR)/spare_input_untied.odb SPARE_DIR=$(CASES_DIR)/spare_input_untied,spare_input_untied,^SPARES FAIL: .*spare inputs? not tied \(.*spare_[0-9]+_nand2_0/B.*\))
+	$(call must_fail,spares SPARE_DB=$(CASES_DIR)/spare_scan_from_logic.odb SPARE_DIR=$(CASES_DIR)/spare_scan_from_logic,spare_scan_from_logic,^  spare_[0-9]+: .*register_1 SI not in a scan chain \(driven by spare_[0-9]+_nand2_0/Y\))
 	$(call must_fail,spares SPARE_TAKEN_UNIT='u_regs.*' SPARE_TAKEN_COUNT=8 SPARE_DIR=$(CASES_DIR)/spare_regs_taken,spare_regs_taken,^SPARES FAIL: .*[0-9]+ cells over the reach of 25 um with 8 clusters taken near u_regs)
 
 # a group whose pattern matches no port, and a port buffer with its output cut
