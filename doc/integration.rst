@@ -3,20 +3,23 @@ OSUNA-PME integration notes
 
 These notes are for the expander top that places osuna_pme. The block is one flat macro of 216.162 x
 145.530 um with its supply pins on M9 and its signal pins on M4 (west and east edges) and M5 (north and
-south edges). The database that goes to the expander top is revision D (osuna_pme_d) of release 4.0, a new
-base-layer build of revision C's function with the mends of two RTL faults (OSUNA-PME plan, Revision D).
+south edges). The database that goes to the expander top is revision E (osuna_pme_e) of release 5.0, a new
+base-layer build of revision D's function with one change to the scheduler (OSUNA-PME plan, Revision E).
 What is seen at the ports and registers is specified in OSUNA-PME interface, and the inside is described in
 OSUNA-PME plan. Earlier releases handed over the frozen and ECO layouts, the metal-only layout of release
-1.3, revision B of release 2.0, the floor steps of release 2.1 (osuna_pme_b_metal) and revision C of
-release 3.0, all with the same outline, pins, pin order, macros and feedthrough stages.
+1.3, revision B of release 2.0, the floor steps of release 2.1 (osuna_pme_b_metal), revision C of
+release 3.0 and revision D of release 4.0, all with the same outline, pins, pin order, macros and feedthrough
+stages.
 
-Against release 3.0, revision D changes every mask, the netlist, the parasitics and the timing views, with
+Against release 4.0, revision E changes every mask, the netlist, the parasitics and the timing views, with
 the clock latency in them (below). No port, pin place, pin order, outline or budget changes: sign-off holds
 ports, pins, pin order and outline against revision B's DEF, the base layers of release 2.1. Firmware written
-for release 2.1 keeps working, with two additions: a completion record with the aborted bit set and response
-code 00 is a descriptor that was skipped and not carried out, because it depends on a move that aborted, and
-a move that overlaps an aborted or skipped one runs only if it is pushed after software has read that one's
-record (`Skipped descriptors`_).
+for release 4.0 keeps working unchanged. Rounds now start in the order in which their pages became ready, so
+with the settle interval in use unchanged first passes start in push order (OSUNA-PME interface, Pre-copy).
+Firmware written for release 2.1 needs the two additions of release 4.0: a completion record with the aborted
+bit set and response code 00 is a descriptor that was skipped and not carried out, because it depends on a
+move that aborted, and a move that overlaps an aborted or skipped one runs only if it is pushed after software
+has read that one's record (`Skipped descriptors`_).
 
 Clocks
 ------
@@ -32,14 +35,14 @@ mean arrival at the registers, as sign-off's clock check measures it on each fin
 1.2, and for the frozen layout the earliest and the latest from the project's port-skew check
 (``make port-skew``). The top's tree should treat the block as a sink with this insertion delay.
 
-==========  ======  ========================  ====================  ====================  ====================  ===================
-Clock       Corner  Frozen layout (run 17)    ECO layout (run 17)   Revision B (run 24)   Revision C (run 29)   Revision D (run 35)
-==========  ======  ========================  ====================  ====================  ====================  ===================
-clk         SS      251.0 ps (230 to 273)     259.0 ps              268.3 ps              283.0 ps              274.2 ps
-clk         FF      154.3 ps (139 to 170)     159.3 ps              164.5 ps              173.3 ps              170.6 ps
-lite_clk    SS      261.3 ps (259 to 266)     262.8 ps              274.4 ps              294.8 ps              294.3 ps
-lite_clk    FF      152.2 ps (151 to 154)     152.9 ps              158.8 ps              171.1 ps              170.9 ps
-==========  ======  ========================  ====================  ====================  ====================  ===================
+==========  ======  ========================  ====================  ====================  ====================  ===================  ===================
+Clock       Corner  Frozen layout (run 17)    ECO layout (run 17)   Revision B (run 24)   Revision C (run 29)   Revision D (run 35)  Revision E (run 37)
+==========  ======  ========================  ====================  ====================  ====================  ===================  ===================
+clk         SS      251.0 ps (230 to 273)     259.0 ps              268.3 ps              283.0 ps              274.2 ps             267.1 ps
+clk         FF      154.3 ps (139 to 170)     159.3 ps              164.5 ps              173.3 ps              170.6 ps             166.4 ps
+lite_clk    SS      261.3 ps (259 to 266)     262.8 ps              274.4 ps              294.8 ps              294.3 ps             272.6 ps
+lite_clk    FF      152.2 ps (151 to 154)     152.9 ps              158.8 ps              171.1 ps              170.9 ps             158.1 ps
+==========  ======  ========================  ====================  ====================  ====================  ===================  ===================
 
 Revision B's tree is its own, so a top balanced to release 1.3's views must take revision B's new latency
 from its views: clk arrives 9.2 ps later at SS and 5.2 ps later at FF than in the ECO and metal-only
@@ -49,7 +52,12 @@ latency from its views. Its SRAM clocks lead the registers that drive them (56 t
 Revision D's tree is its own again: clk arrives 8.8 ps earlier at SS and 2.7 ps earlier at FF than in
 revision C, and lite_clk 0.5 and 0.2 ps earlier, so a top balanced to release 3.0 must take revision D's
 latency from its views. Its port registers lie within 28.4 ps of clk's mean at SS by sign-off (run 35) and
-within 20.7 ps by the project's port-skew check.
+within 20.7 ps by the project's port-skew check. Revision E's tree is its own again: clk arrives 7.1 ps
+earlier at SS and 4.2 ps earlier at FF than in revision D, and lite_clk 21.7 and 12.8 ps earlier, so a top
+balanced to release 4.0 must take revision E's latency from its views. Its port registers lie within 20.7 ps
+of clk's mean at SS by sign-off (run 37) and within 19.7 ps by the project's port-skew check. Its SRAM clocks
+lead the mean of the registers that drive them by 96 to 157 ps at SS on routed wires, inside the block
+(OSUNA-PME plan, Revision E).
 
 The metal-only layout keeps the ECO layout's clock tree (sign-off's frozen check, run 21), and its clock
 check gives the same means within 0.1 ps (clk 259.1 ps at SS and 159.3 ps at FF).
@@ -104,8 +112,8 @@ SETTLE above the fabric's commit time.
 Skipped descriptors
 -------------------
 
-When a move aborts on an error response, the page stays in its source frame and is not remapped. Revision D
-then skips every descriptor pushed before software has read the abort's record from COMPLETE that has the
+When a move aborts on an error response, the page stays in its source frame and is not remapped. Revisions D
+and E then skip every descriptor pushed before software has read the abort's record from COMPLETE that has the
 same page or shares a source or destination frame with it, and every descriptor that depends in the same
 way on a skipped one (OSUNA-PME interface, Descriptors and slots). A skipped descriptor copies nothing, sends no remap and ends with its own
 completion record (valid, aborted, response code 00, its page tag), counted in PAGES_ABORTED. Software reads
@@ -141,18 +149,19 @@ An input port whose minimum delay of 0 needs more hold time has one hold cell of
 buffer (two or more on a few ports), so the top can drive the pins straight from its registers. The table
 gives the worst hold slack at the inputs of each group, at the fast corner with 5% OCV and 8 ps of
 uncertainty, from the project's hold report (``make hold-slack``) on the databases of run 17, on
-revision B (run 24), on revision C (run 29) and on revision D (run 35), timed on the flow's own extraction.
+revision B (run 24), on revision C (run 29), on revision D (run 35) and on revision E (run 37), timed on the
+flow's own extraction.
 
-==============  ==============  ==============  ==============  ==============  ==============
-Inputs          Frozen layout   ECO layout      Revision B      Revision C      Revision D
-==============  ==============  ==============  ==============  ==============  ==============
-``ft_in``       +11.8 ps        +11.1 ps        +8.0 ps         +6.9 ps         +12.5 ps
-``m_axi_*``     +11.4 ps        +10.6 ps        +7.1 ps         +7.7 ps         +12.7 ps
-``snoop*``      +11.8 ps        +11.6 ps        +9.2 ps         +17.9 ps        +13.9 ps
-``remap_*``     +48.9 ps        +51.0 ps        +75.9 ps        +63.2 ps        +78.4 ps
-``s_axil_*``    +6.6 ps         +6.7 ps         +8.2 ps         +9.7 ps         +9.6 ps
-``scan_*``      +14.7 ps        +15.6 ps        +12.4 ps        +11.5 ps        +12.2 ps
-==============  ==============  ==============  ==============  ==============  ==============
+==============  ==============  ==============  ==============  ==============  ==============  ==============
+Inputs          Frozen layout   ECO layout      Revision B      Revision C      Revision D      Revision E
+==============  ==============  ==============  ==============  ==============  ==============  ==============
+``ft_in``       +11.8 ps        +11.1 ps        +8.0 ps         +6.9 ps         +12.5 ps        +10.3 ps
+``m_axi_*``     +11.4 ps        +10.6 ps        +7.1 ps         +7.7 ps         +12.7 ps        +10.2 ps
+``snoop*``      +11.8 ps        +11.6 ps        +9.2 ps         +17.9 ps        +13.9 ps        +10.4 ps
+``remap_*``     +48.9 ps        +51.0 ps        +75.9 ps        +63.2 ps        +78.4 ps        +56.8 ps
+``s_axil_*``    +6.6 ps         +6.7 ps         +8.2 ps         +9.7 ps         +9.6 ps         +7.8 ps
+``scan_*``      +14.7 ps        +15.6 ps        +12.4 ps        +11.5 ps        +12.2 ps        +10.7 ps
+==============  ==============  ==============  ==============  ==============  ==============  ==============
 
 Revision B pads its input ports on extracted wires only, to 7 ps at FF, and then once more as sign-off reads
 them, so its inputs keep less hold in hand than the earlier layouts and take 1,660 hold cells in all against
@@ -163,7 +172,8 @@ Sign-off's own timing, on its own extraction, reads the worst input at +6.7 ps o
 hold is +6.6 ps, between registers of the slot table, and every input reads more. In revision C it is +7.2
 ps, on a scan path between two of the slot table's frame registers, and every input reads more; its last
 hold stage pads against the extraction that sign-off runs (OSUNA-PME plan, Revision C). Revision D, which
-keeps that stage, reads +7.2 ps (run 35). In release 1.1 the
+keeps that stage, reads +7.2 ps (run 35), and revision E +7.1 ps, between two registers of the copy engine
+(run 37). In release 1.1 the
 worst input was +5.7 ps in the frozen layout and +5.5 ps in the ECO layout (run 12). Flat timing at the
 top has been measured at 4 to 6 ps worse for hold inside a block than the block alone, so the top should
 keep its own hold margin at these pins. Registers behind each port group share one clock arrival within
@@ -192,7 +202,8 @@ down to the block's pins has 0.31% (2.2 mV at 0.7 V) left on VDD and 0.99% on VS
 and drops 2.36% on VDD and 1.51% on VSS (run 24), which leaves the top 0.14% (1.0 mV) on VDD. Revision C
 drops 2.40% on VDD and 1.50% on VSS (run 29), which leaves the top 0.10% (0.7 mV) on VDD. Revision D keeps
 cells out of the bitmap channels' top rows (OSUNA-PME plan, Power grid and IR drop) and drops 1.94% on VDD
-and 1.51% on VSS (run 35), which leaves the top 0.56% (3.9 mV) on VDD.
+and 1.51% on VSS (run 35), which leaves the top 0.56% (3.9 mV) on VDD. Revision E keeps them out too and
+drops 1.98% on VDD and 1.50% on VSS (run 37), which leaves the top 0.52% (3.6 mV) on VDD.
 
 Scan
 ----
@@ -206,7 +217,8 @@ release 1.2, chains 6, 8, 9 and 13 have 924 registers and do not invert). In rev
 registers, chains 0 to 14 hold 926 or 927 registers, and chains 0, 1, 6, 8, 11 and 14 (927) invert. In
 revision C, with 116 spare registers, chains 0 to 14 hold 930 or 931 registers, and the chains of 931
 invert. In revision D, with 130 spare registers, chains 0 to 14 hold 954 or 955 registers, and chains 5 and
-14 (955) invert, as chain 15 does. In scan shift every SRAM is
+14 (955) invert, as chain 15 does. In revision E, with 122 spare registers, chains 0 to 14 hold 953 or 954
+registers, and chains 3, 4, 5, 7, 10 and 11 (953) invert, as chain 15 does. In scan shift every SRAM is
 held off and every clock gate passes the clock. ``test_mode`` is not used inside the block. The resets'
 synchronizer flops are on the chains, so the tester controls both resets through them. A spare register
 captures 0 in every capture cycle, since its D is tied low.
@@ -221,7 +233,8 @@ complete. Revision B holds 62 clusters, 1,302 cells and 168.1 um2, placed so tha
 25 um of a complete cluster also when a change takes the 8 clusters nearest the register unit, as the
 settle floor did (worst reach 22.9 um either way, run 24). Revision C holds 58 clusters, 1,218 cells and
 157.3 um2, with a worst reach of 22.84 um either way (run 29). Revision D holds 65 clusters, 1,300 cells
-and 165.8 um2, with a worst reach of 22.81 um either way (run 35). Their spare maps mark every spare free. Each cluster has two spare scan registers, 17 gates and its own TIEHI and TIELO cells. The gates'
+and 165.8 um2, with a worst reach of 22.81 um either way (run 35), and revision E 61 clusters, 1,281 cells and
+165.4 um2, with a worst reach of 22.86 um either way (run 37). Their spare maps mark every spare free. Each cluster has two spare scan registers, 17 gates and its own TIEHI and TIELO cells. The gates'
 inputs are tied and their outputs are open. The spare registers are on the scan chains and clocked from
 leaves of the clk tree, with D tied low. ``make spares`` reports the spares of a layout by cell and region,
 their tie nets and the reach, and ``make handoff`` writes the spare map (osuna_pme_spares.txt) of each
@@ -276,8 +289,8 @@ clusters are all complete, so with a change list a miss is printed and fails the
 Views
 -----
 
-``make handoff`` writes revision D's views in build/handoff/d, timed with the raised extraction, with its
-spare map, in which every spare is free. The views of the earlier databases, revision C's included, are
+``make handoff`` writes revision E's views in build/handoff/e, timed with the raised extraction, with its
+spare map, in which every spare is free. The views of the earlier databases, revision D's included, are
 written by ``make handoff`` in a checkout of their release's commit.
 
 ============================  ==========================================================================

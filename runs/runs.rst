@@ -403,3 +403,26 @@ clock tree. Area is the placed core area of cells and macros.
      - 0 judged by the sign-off deck
      - 17,793 (59%)
      - `35_release_4_0_signoff.rst`
+   * - 36
+     - 42f4132 to f94a2cd
+     - revision E's flow: the SRAM group taps by a window of lead at the fast corner through a buffer at a
+       tree net, setup repaired to 35 ps on extracted wires; own checks pass but power by group
+     - +39.0 (router)
+     - 0
+     - +7.84 (router, FF)
+     - 0 over physical tracks
+     - 0 (router)
+     - 17,784 (59%)
+     - `36_revision_e_flow.rst`
+   * - 37
+     - 6a7b658
+     - make signoff of release 5.0 from a clean clone: revision E byte for byte as run 36's, revision B as
+       release 2.1's; SIGNOFF OPEN with 28 checks passed and the two power goals open; CI rehearsal of
+       95c6360 passed
+     - +40.1 (sign-off)
+     - 0
+     - +7.1 (sign-off, FF)
+     - 0 over physical tracks
+     - 0 judged by the sign-off deck
+     - 17,784 (59%)
+     - `37_release_5_0_signoff.rst`

@@ -109,6 +109,28 @@ osuna_pme_d,setup_slack_ns,0.039552
 osuna_pme_d,synth_cells,49739
 osuna_pme_d,timed_endpoints,62940
 osuna_pme_d,wire_length_um,640701
+osuna_pme_e,bench_cycles,20588
+osuna_pme_e,bench_cycles_per_line,4
+osuna_pme_e,bench_first_pass_cycles,256
+osuna_pme_e,bench_held_pages_max,4
+osuna_pme_e,bench_hold_cycles_max,1955
+osuna_pme_e,bench_hold_cycles_mean,792
+osuna_pme_e,bench_hot_page_rounds_max,4
+osuna_pme_e,bench_interleaved_beats,3606
+osuna_pme_e,bench_snoop_hold_rate,0.5
+osuna_pme_e,cell_area_um2,10030.7
+osuna_pme_e,core_area_um2,29914.2
+osuna_pme_e,die_area_um2,31458.1
+osuna_pme_e,excepted_endpoints,8
+osuna_pme_e,exceptions,6
+osuna_pme_e,hold_slack_ns,0.007091
+osuna_pme_e,max_delays_ns,0.6
+osuna_pme_e,period_ns,0.909
+osuna_pme_e,power_mw,92.8671
+osuna_pme_e,setup_slack_ns,0.040092
+osuna_pme_e,synth_cells,49240
+osuna_pme_e,timed_endpoints,62924
+osuna_pme_e,wire_length_um,619001
 osuna_pme_eco,bench_cycles,20392
 osuna_pme_eco,bench_cycles_per_line,4
 osuna_pme_eco,bench_first_pass_cycles,256
