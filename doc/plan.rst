@@ -421,11 +421,9 @@ reported for its slot drops the entry, as it drops a row held in a stage. The fi
 issuing over once prepared. Every round still held is older than the one set aside and every round still to be
 picked is younger, so the set-aside round keeps its place. A second round set aside before the first is read
 again was prepared before it, so the stack gives back the last one first. With both entries taken, a third
-final copy waits for the first stage that frees, which comes no later than the end of the round issuing.
-Setting aside the round that goes next would not work. It would be read again after rounds that were prepared
-meanwhile, and with the queue fed it could be set aside again at each final copy, so a page could wait for as
-long as pages were pushed. A final copy therefore waits for at most a short round issuing, the rounds that
-start before its row is held, and holds grow by that wait.
+final copy waits for the first stage that frees, which comes no later than the end of the round issuing. A
+final copy therefore waits for at most a short round issuing, the rounds that start before its row is held,
+and holds grow by that wait.
 
 Holding several pages does not lower the snoop rate further. At the sustained rate some page is held
 in most cycles even with one context (the design review's R4 found the same), so the ports are in checked
